@@ -1,0 +1,20 @@
+// PM bank shared by two ports: 256 words of 256 bits, single port
+module pm_bank_ram (
+  input  wire         clk,
+  input  wire         ce,
+  input  wire         we,
+  input  wire [7:0]   addr,
+  input  wire [255:0] wdata,
+  output wire [255:0] rdata
+);
+
+  fakeram7_256x256 u_macro (
+    .clk    (clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
