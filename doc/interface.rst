@@ -237,8 +237,8 @@ Words of a frame with ``repl`` set are replaced, except row 0 columns 1 to 14,
 by the pattern: 0x55 (LCK) when ``force`` is 3, 0x66 (OCI) when ``force`` is
 2, otherwise 0xFF (AIS). The pattern's low bits set every STAT to the
 matching code. Because the decision is taken at the frame start, a frame is
-either replaced whole or not at all. A frame that starts before the first
-frame start seen (``frames`` 0) is not replaced.
+either replaced whole or not at all. Words of a channel before its first
+frame start (``frames`` 0) are not replaced.
 
 In a word that is not replaced, at ``wpos`` 0 of rows 1 and 2:
 
@@ -335,7 +335,7 @@ The management port is a request and acknowledge port on ``reg_clk``. The host
 raises ``mgmt_req`` with ``mgmt_wr``, ``mgmt_addr`` and ``mgmt_wdata`` and holds
 them until ``mgmt_ack`` is high for one cycle, with ``mgmt_rdata`` valid in that
 cycle for a read. ``mgmt_req`` then falls for at least one cycle. One access is
-served at a time. Addresses are 32-bit word addresses.
+served at a time. The 16-bit address counts 32-bit words.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -491,8 +491,11 @@ counts of an ODU4 (856,388 frames a second) saturate after 255 frames, or
 298 us. Updates and read-and-clear of one word are serialised, so each event
 is counted exactly once.
 
-A ``reg_clk`` reset clears all four banks (256 ``reg_clk`` cycles). Event
-records wait in the ports' queues meanwhile.
+A ``reg_clk`` reset sets ``EPOCH`` to 0 and clears all four banks (256
+``reg_clk`` cycles), so every channel starts as read in epoch 0. Event records
+wait in the ports' queues meanwhile. The epoch has two bits, so a channel left
+unread for four or more ticks looks current again and its counts then cover
+several seconds: software must read every channel once a second.
 
 Where requests meet
 -------------------
@@ -523,7 +526,9 @@ Resets
 
 Each domain has its own asynchronous reset input. The partition and the top
 synchronise it, and the domain's logic is reset while the synchronised reset
-is low. Outputs of a domain in reset are 0.
+is low. A reset must be held low for at least 3 cycles of its domain's clock,
+with the clock running, and every reset is asserted at power-up. Outputs of a
+domain in reset are 0.
 
 .. list-table::
    :header-rows: 1
