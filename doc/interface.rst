@@ -310,9 +310,11 @@ row 1 or 2, for each level ``L`` of the row with ``insert[L]`` set:
 - the BIP-8 byte becomes ``bip_prev2`` when ``frames`` is 3, and passes through otherwise;
 - the third byte becomes {BEI, BDI, ``stat[L]``}, with BEI and BDI from the
   accepted backward-table word. BEI is 0 when the word's sequence number
-  equals ``seq_row1`` (row 1) or ``seq_row2`` (row 2), and that field then takes
-  the word's number. So each count is sent once, and a stopped ingress sends
-  BEI 0.
+  equals ``seq_row1`` (row 1) or ``seq_row2`` (row 2).
+
+When at least one level of the row is inserted, ``seq_row1`` or ``seq_row2``
+then takes the word's number, so each count is sent once and a stopped
+ingress sends BEI 0. A row with no inserted level leaves its field alone.
 
 Levels without ``insert[L]`` pass through. Cells of channels 80 to 127 pass
 unchanged.
@@ -544,14 +546,19 @@ domain in reset are 0.
        their contents.
    * - ``tx_rst_n_<p>`` alone
      - Egress of port ``p`` stops (``ego`` outputs 0). After release every
-       channel's egress state reads as 0 until its first write-back. The tx
-       register handshake is cleared at both ends.
+       channel's egress state reads as 0, to the datapath and to register
+       reads, until its first write-back. Words before the first ``soc``
+       after release pass unprocessed, since the slot phase is not yet known.
+       The tx register handshake is cleared at both ends, and the port
+       reports tx ready 32 cycles after release.
    * - ``reg_rst_n`` alone
      - The register port, the PM slices and the alarm summary are reset, and
        the PM banks are cleared. The ports keep streaming. The handshake ends
        in the partitions are cleared, and a PM record whose handshake was cut
        off is counted at 0x801. ``mgmt_ack`` stays low during the reset.
 
+After a reset ends, an output stream carries ``valid`` 0 and undefined data
+until the first word sampled after the release arrives, 9 cycles later.
 A domain is ready when both ends of its handshake are out of reset and its
 clear has ended. The top acts on an access only when the domain is ready and
 its request and acknowledge are equal, so an abandoned access never acts
