@@ -439,7 +439,11 @@ writes the whole word from the stage.
      - tx
 
 Other offsets read 0 and ignore writes, in the domain of their 1K block
-(0x800 to 0xBFF rx, 0xC00 to 0xFFF tx).
+(0x800 to 0xBFF rx, 0xC00 to 0xFFF tx). Lanes 2 and 3 of a source-context or
+backward-table word read the latch and ignore writes. A write to the top lane
+of a backward-table word has no effect, while lower lanes still go to the
+write stage. A lane-0 read that is answered without effect clears the latch.
+``PM_CMD`` with a channel of 80 or above has no effect.
 
 A source-context write takes the configuration bits from the write and keeps
 the state bits: the memory and every copy of the channel's word that is in the
@@ -563,7 +567,9 @@ A domain is ready when both ends of its handshake are out of reset and its
 clear has ended. The top acts on an access only when the domain is ready and
 its request and acknowledge are equal, so an abandoned access never acts
 later, and an access in the first cycle after a reset is either answered
-without effect or acts exactly once.
+without effect or acts exactly once. A write that has already acted can still
+be answered with ``STATUS`` bit 0 set, when its domain resets within about one
+``reg_clk`` cycle after it acted, because the acknowledge is then cut off.
 
 Test ports
 ----------
