@@ -1,0 +1,26 @@
+# Top: settings of every stage
+
+source [file join [file dirname [info script]] .. lib settings.tcl]
+
+set top redshank_ohp
+set signal_layers M2-M7
+set clock_layers M4-M7
+lassign [fp::die] die_width die_height
+
+# framer and fabric pins over their partition, on the partition pin's layer
+# or on M7 above an M3 pin; management, reset and test pins on the west end
+set edge_layer_for {M5 M5 M3 M7}
+set west_layers {M4 M6}
+
+# two chains in the reg_clk tree on scan_in_32/33 and scan_out_32/33
+set scan_chains {
+  reg_clk {32 33}
+}
+set scan_in_format scan_in_%d
+set scan_out_format scan_out_%d
+set scan_out_pattern {^scan_out_3[23]$}
+set scan_enable_port scan_en
+
+set macro_halo {1.08 0.54}
+set place_density 0.60
+set route_adjustment 0.25
