@@ -5,6 +5,8 @@ create_clock -name rx_clk -period 1000 [get_ports rx_clk]
 create_clock -name tx_clk -period 1000 [get_ports tx_clk]
 set_clock_uncertainty -setup 30 [get_clocks {rx_clk tx_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {rx_clk tx_clk}]
+# reg_clk launches the register and PM crossings at the top, so here it is virtual.
+create_clock -name reg_clk -period 4000
 
 # Test pins
 # test_mode is low in functional use, which gives the memories their enables and the resets their synchronisers.
@@ -21,6 +23,9 @@ set_timing_derate -late -net_delay 1.05
 # Outside drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Every output ends on kit cell inputs at the top or beyond it, the memory
+# pins aside, and those take at most 320 ps.
+set_max_transition 320 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set rx [at_mean_arrival rx_clk]
@@ -64,6 +69,11 @@ set_input_delay {*}$rx -max 600 $rx_memory_in
 set_input_delay {*}$rx -min 150 $rx_memory_in
 set_input_delay {*}$tx -max 600 $tx_memory_in
 set_input_delay {*}$tx -min 150 $tx_memory_in
+# The macro pins take at most 227 ps, and the top has no cell in the channel.
+# The channel wire and the 5 fF macro pin load our pins a little more than
+# set_load does, so we hold them to 200 ps.
+set_max_transition 200 $rx_memory_out
+set_max_transition 200 $tx_memory_out
 
 # Scan ports
 # Chains 0 and 1 run on the rx tree and chains 2 and 3 on the tx tree. Their
@@ -87,9 +97,11 @@ set_output_delay {*}$tx -min 0 $tx_scan_out
 # reg_clk flop to our first stage. The top takes 600 ps of it for the band,
 # we take 300 ps between the pin and the edge flop, and the first stage keeps
 # 100 ps. Outputs get the same 300 ps, and the top has the rest of a reg_clk
-# cycle.
+# cycle. The inputs are launched at 0 on the virtual reg_clk, so that the
+# bounds below count from the pin.
 set crossing_in [get_ports {rga_rx_req rga_rx_wr rga_rx_addr[*] rga_rx_wdata[*] rga_tx_req rga_tx_wr rga_tx_addr[*] rga_tx_wdata[*] rga_reg_ready pme_ack}]
 set crossing_out [get_ports {rga_rx_ack rga_rx_rdata[*] rga_rx_ready rga_tx_ack rga_tx_rdata[*] rga_tx_ready pme_req pme_rec[*] pme_backlog}]
+set_input_delay -clock reg_clk 0 $crossing_in
 # Toggles into synchronisers and words held until the toggle is seen arrive from reg_clk, so we bound them from the pin.
 set_max_delay 300 -ignore_clock_latency -from $crossing_in
 # The same inputs have no hold check, because reg_clk is unrelated to our clocks.
@@ -100,6 +112,11 @@ set_max_delay 300 -ignore_clock_latency -to $crossing_out
 set_false_path -hold -to $crossing_out
 
 # Resets
+# The raw resets arrive at 0 on the clock of their synchroniser, so that the
+# bound below counts from the pin. They take no reference pin, because its
+# clock latency would count into a path that ignores clock latency.
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
+set_input_delay -clock tx_clk 0 [get_ports tx_rst_n]
 # The raw resets are asynchronous and reach only the first stage of their synchronisers, within the same 300 ps.
 set_max_delay 300 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n}]
 # The raw resets have no hold check, because no clock launches them.

@@ -21,6 +21,9 @@ set_timing_derate -late -net_delay 1.05
 # Outside drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Every output ends on kit cell inputs at the top or beyond it, the memory
+# pins aside, and those take at most 320 ps.
+set_max_transition 320 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
@@ -55,8 +58,12 @@ set_output_delay {*}$scan -max 5000 $scan_out
 set_output_delay {*}$scan -min 0 $scan_out
 set_output_delay {*}$scan -max 5000 $memory_out
 set_output_delay {*}$scan -min -80 $memory_out
+# The macro pins take at most 227 ps, as in functional use.
+set_max_transition 200 $memory_out
 
 # Resets
+# The raw resets arrive at 0 on scan_clk, with no reference pin, so that the bound below counts from the pin.
+set_input_delay -clock scan_clk 0 [get_ports {rx_rst_n tx_rst_n}]
 # The raw resets stay asynchronous in shift and reach only the first stage of their synchronisers, within 300 ps as in functional use.
 set_max_delay 300 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n}]
 # The raw resets have no hold check, because no clock launches them.

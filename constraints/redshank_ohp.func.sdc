@@ -33,6 +33,8 @@ set_timing_derate -late -cell_delay 1.10 $memories
 # Outside drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Every output ends on kit cell inputs outside, which take at most 320 ps.
+set_max_transition 320 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
@@ -95,7 +97,16 @@ set_output_delay {*}$reg -min 0 [get_ports {scan_out_32 scan_out_33}]
 # band, the partition 300 ps inside, and its first stage keeps the rest.
 # Going back, the partition takes 300 ps to its pin and we keep 3000 ps of
 # the 4000 ps reg_clk cycle to our synchronisers and held-data registers.
-set crossing_in [get_pins {u_port*/rga_rx_req u_port*/rga_rx_wr u_port*/rga_rx_addr[*] u_port*/rga_rx_wdata[*] u_port*/rga_tx_req u_port*/rga_tx_wr u_port*/rga_tx_addr[*] u_port*/rga_tx_wdata[*] u_port*/rga_reg_ready u_port*/pme_ack}]
+# A register write to the source context takes only its configuration bits
+# (27:0 and 63:58) from rga_tx_wdata, so bits 57:28 end unread at the
+# partition pin and are left out.
+set tx_config_bits {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  if {$bit < 28 || $bit > 57} {
+    lappend tx_config_bits "u_port*/rga_tx_wdata\[$bit\]"
+  }
+}
+set crossing_in [get_pins [concat {u_port*/rga_rx_req u_port*/rga_rx_wr u_port*/rga_rx_addr[*] u_port*/rga_rx_wdata[*] u_port*/rga_tx_req u_port*/rga_tx_wr u_port*/rga_tx_addr[*] u_port*/pme_ack} $tx_config_bits]]
 set crossing_out [get_pins {u_port*/rga_rx_ack u_port*/rga_rx_rdata[*] u_port*/rga_rx_ready u_port*/rga_tx_ack u_port*/rga_tx_rdata[*] u_port*/rga_tx_ready u_port*/pme_req u_port*/pme_rec[*] u_port*/pme_backlog}]
 # Toggles and held words from our reg_clk flops into the partitions are bounded to the partition pin.
 set_max_delay 600 -ignore_clock_latency -to $crossing_in
@@ -106,7 +117,29 @@ set_max_delay 3000 -ignore_clock_latency -through $crossing_out
 # The same paths have no hold check, because the port clocks that launch them are unrelated to reg_clk.
 set_false_path -hold -through $crossing_out
 
+# reg_clk ready level
+# rga_reg_ready is our synchronised reg_clk reset, a level into two-stage
+# synchronisers in each partition. The same reset clears our request and
+# acknowledge toggles one reg_clk cycle later, and the partition must see
+# ready fall no later than those, or it takes a cleared toggle for a new
+# request. The 4000 ps between them, less one port cycle for the
+# synchronisers, the partition's 300 ps and 220 ps of reg_clk uncertainty and
+# skew, leave 2480 ps to the partition pin.
+set reg_ready [get_pins u_port*/rga_reg_ready]
+# The ready level keeps 2000 ps to the partition pin, within what the reset order allows, in place of the toggles' 600 ps.
+set_max_delay 2000 -ignore_clock_latency -to $reg_ready
+# The same paths have no hold check, because the port clocks that capture them are unrelated to reg_clk.
+set_false_path -hold -to $reg_ready
+
 # Resets
+# The raw resets arrive at 0 on the clock of the synchroniser that takes them,
+# so that their bounds count from the pin. They take no reference pin, because
+# its clock latency would count into a path that ignores clock latency.
+foreach p $ports {
+  set_input_delay -clock rx_clk_$p 0 [get_ports rx_rst_n_$p]
+  set_input_delay -clock tx_clk_$p 0 [get_ports tx_rst_n_$p]
+}
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # The asynchronous port resets run from the south pins straight to the partition pins, bounded like the requests.
 set_max_delay 600 -ignore_clock_latency -to [get_pins {u_port*/rx_rst_n u_port*/tx_rst_n}]
 # The port resets have no hold check, because no clock launches them.

@@ -25,6 +25,8 @@ set_timing_derate -late -cell_delay 1.10 $memories
 # Outside drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Every output ends on kit cell inputs outside, which take at most 320 ps.
+set_max_transition 320 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
@@ -39,6 +41,8 @@ set_output_delay {*}$scan -max 5000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
 # Resets
+# The raw resets arrive at 0 on scan_clk, with no reference pin, so that their bounds count from the pin.
+set_input_delay -clock scan_clk 0 [get_ports {reg_rst_n rx_rst_n_* tx_rst_n_*}]
 # The port resets stay asynchronous in shift and keep their 600 ps to the partition pins.
 set_max_delay 600 -ignore_clock_latency -to [get_pins {u_port*/rx_rst_n u_port*/tx_rst_n}]
 # The port resets have no hold check, because no clock launches them.
