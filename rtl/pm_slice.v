@@ -6,29 +6,37 @@
 // pins come from flops, and in the write slot the new word is formed from the
 // bank's read data straight onto the write pins, so one operation ends before
 // the next reads. A read and clear is up to three operations in a row: the
-// main word is read into the snapshot (and cleared if the channel is current),
-// the short counts are read (and moved to the main word if it is not), and
-// the short word is read again and its half cleared after a move.
-module pm_slice (
+// main word is read and copied to the snapshot, a spare word of the bank; the
+// short counts are read, and the main word is cleared or, if the channel was
+// not current, takes them; and the short word is read again and its half
+// cleared after a move. Eight reads of the spare word then send the snapshot
+// to reg_if over the read bus, a lane each, and end the command. The slice
+// also registers the read bus on its way west, once for each pair of ports.
+module pm_slice #(
+  parameter [1:0] BANK = 2'd0
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         test_mode,
   input  wire         scan_en,
 
-  // epoch from the register port
+  // register bus from reg_if; the port number selects the bank and its side
   input  wire [1:0]   epoch,
+  input  wire         bus_cmd,
+  input  wire         bus_cut_read,
+  input  wire         bus_cut_clear,
+  input  wire [2:0]   bus_port,
+  input  wire [6:0]   bus_chan,
 
-  // read and clear; snap bits 254:0 come with snap_load, bit 255 with cmd_done
-  input  wire         cmd_req,
-  input  wire         cmd_odd,
-  input  wire [6:0]   cmd_chan,
-  output wire         snap_load,
-  output wire [255:0] snap,
-  output wire         cmd_done,
-
-  // records cut off by a port reset, even port in bits 15:0
-  input  wire [1:0]   cut_clear,
-  output wire [31:0]  cut_count,
+  // read bus, from the unit to the east and on to the west
+  input  wire [31:0]  read_in,
+  input  wire         valid_in,
+  input  wire         done_in,
+  input  wire         fail_in,
+  output reg  [31:0]  read_out,
+  output reg          valid_out,
+  output reg          done_out,
+  output reg          fail_out,
 
   // defects to the alarm summary
   output reg          alarm_valid,
@@ -56,6 +64,19 @@ module pm_slice (
   localparam EVENT_SHORT = 3'd2;
   localparam MOVE_SHORT  = 3'd3;
   localparam CLEAR_SHORT = 3'd4;
+  localparam SNAP_READ   = 3'd5;
+  localparam CLEAR_BANK  = 3'd6;
+
+  // spare word that holds the snapshot
+  localparam [7:0] SNAP_WORD = 8'd255;
+
+  // requests of the register port
+  wire       addressed = (bus_port[2:1] == BANK);
+  wire       cmd_req = bus_cmd & addressed;
+  wire       cmd_odd = bus_port[0];
+  wire [6:0] cmd_chan = bus_chan;
+  wire [1:0] cut_clear = {2{bus_cut_clear & addressed}} & {bus_port[0], ~bus_port[0]};
+  wire       cmd_done;
 
   // bank clear after reset
   reg       clearing;
@@ -188,23 +209,26 @@ module pm_slice (
     end
   endgenerate
 
-  assign cut_count = cut;
-
   // epoch of each channel's last read and clear
   reg  [159:0] read_epoch_even;
   reg  [159:0] read_epoch_odd;
 
+  // read and clear waiting for a slot, then the snapshot lanes to send
+  reg        cmd_wait;
+  reg        send_wait;
+  reg  [2:0] send_lane;
+
   // issue
   reg        last_odd;
-  reg        cmd_busy;
   reg  [1:0] clear_step;
-  wire       cmd_ready = cmd_req & ~cmd_busy;
-  wire       cmd_first = cmd_ready & ~(|backlog);
+  wire       cmd_ready = cmd_wait;
+  wire       host_first = (cmd_ready | send_wait) & ~(|backlog);
   wire       pick_odd = ripe[1] & (~ripe[0] | ~last_odd);
   wire       step_issue = issue_slot & (clear_step != 2'd0);
-  wire       record_issue = issue_slot & (clear_step == 2'd0) & (|ripe) & ~cmd_first;
+  wire       record_issue = issue_slot & (clear_step == 2'd0) & (|ripe) & ~host_first;
   wire       snap_issue = issue_slot & (clear_step == 2'd0) & cmd_ready & ~record_issue;
-  wire       issue = record_issue | snap_issue | step_issue;
+  wire       read_issue = issue_slot & (clear_step == 2'd0) & send_wait & ~cmd_ready & ~record_issue;
+  wire       issue = record_issue | snap_issue | step_issue | read_issue;
   wire [34:0] record = pick_odd ? hold_rec[69:35] : hold_rec[34:0];
   wire       issue_odd = record_issue ? pick_odd : cmd_odd;
   wire [6:0] issue_chan = record_issue ? record[34:28] : cmd_chan;
@@ -215,7 +239,9 @@ module pm_slice (
   wire [7:0] main_addr = {issue_odd, issue_chan};
   wire [7:0] short_addr = {issue_odd, 7'd80 + {1'b0, issue_chan[6:1]}};
   wire       short_issue = step_issue | (record_issue & issue_stale);
-  wire [7:0] issue_addr = short_issue ? short_addr : main_addr;
+  wire [7:0] issue_addr = read_issue ? SNAP_WORD : short_issue ? short_addr : main_addr;
+  wire [7:0] write_addr = snap_issue ? SNAP_WORD : issue_addr;
+  wire [27:0] issue_flags = read_issue ? {record[27:3], send_lane} : record[27:0];
 
   assign take[0] = record_issue & ~pick_odd;
   assign take[1] = record_issue & pick_odd;
@@ -231,16 +257,22 @@ module pm_slice (
   always @(posedge clk) begin
     if (!rst_n) begin
       last_odd <= 1'b0;
-      cmd_busy <= 1'b0;
+      cmd_wait <= 1'b0;
+      send_wait <= 1'b0;
       clear_step <= 2'd0;
     end else begin
       if (record_issue) begin
         last_odd <= pick_odd;
       end
+      if (cmd_req) begin
+        cmd_wait <= 1'b1;
+      end else if (snap_issue) begin
+        cmd_wait <= 1'b0;
+      end
       if (snap_issue) begin
-        cmd_busy <= 1'b1;
-      end else if (cmd_done) begin
-        cmd_busy <= 1'b0;
+        send_wait <= 1'b1;
+      end else if (read_issue && send_lane == 3'd7) begin
+        send_wait <= 1'b0;
       end
       if (snap_issue) begin
         clear_step <= 2'd1;
@@ -250,12 +282,12 @@ module pm_slice (
     end
   end
 
-  // The write data in a bank clear is the cleared main word of SNAP_MAIN in
-  // epoch 0, which is the operation from reset until the first issue.
+  // The write data in a bank clear is the cleared word of epoch 0, which
+  // CLEAR_BANK stands for from reset until the first issue.
   always @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
-      op_kind <= SNAP_MAIN;
+      op_kind <= CLEAR_BANK;
     end else if (issue_slot) begin
       op_valid <= issue;
       if (record_issue) begin
@@ -264,6 +296,8 @@ module pm_slice (
         op_kind <= SNAP_MAIN;
       end else if (step_issue) begin
         op_kind <= (clear_step == 2'd1) ? MOVE_SHORT : CLEAR_SHORT;
+      end else if (read_issue) begin
+        op_kind <= SNAP_READ;
       end
     end
   end
@@ -278,9 +312,9 @@ module pm_slice (
   );
 
   always @(posedge op_clk) begin
-    op_addr <= issue_addr;
+    op_addr <= write_addr;
     op_half <= issue_chan[0];
-    op_flags <= record[27:0];
+    op_flags <= issue_flags;
   end
 
   // The later steps of a read and clear keep the epoch and the choice that
@@ -337,6 +371,7 @@ module pm_slice (
   wire         missed = (age_of_main >= 2'd2);
 
   wire [255:0] fresh = {2'b00, op_epoch, 252'd0};
+  wire [255:0] snap = {1'b0, missed, bank_rdata[253:0]};
 
   reg  [255:0] main_next;
   reg  [127:0] half_next;
@@ -390,8 +425,11 @@ module pm_slice (
       EVENT_SHORT: begin
         word_next = op_half ? {half_next, bank_rdata[127:0]} : {bank_rdata[255:128], half_next};
       end
+      SNAP_MAIN: begin
+        word_next = snap;
+      end
       MOVE_SHORT: begin
-        word_next = moved_next;
+        word_next = op_stale ? moved_next : fresh;
       end
       CLEAR_SHORT: begin
         word_next = op_half ? {128'd0, bank_rdata[127:0]} : {bank_rdata[255:128], 128'd0};
@@ -404,10 +442,60 @@ module pm_slice (
 
   assign bank_wdata = word_next;
 
-  // snapshot
-  assign snap_load = write_slot & (op_kind == SNAP_MAIN);
+  // Snapshot: the main word goes to the spare word in the first step, and
+  // the saturation flag of the short counts, read in the second, is kept here.
+  reg snap_full;
+
   assign cmd_done = write_slot & (op_kind == MOVE_SHORT);
-  assign snap = {old_half[126], missed, bank_rdata[253:0]};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      snap_full <= 1'b0;
+    end else if (cmd_done) begin
+      snap_full <= old_half[126];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_issue) begin
+      send_lane <= send_lane + 3'd1;
+    end else if (snap_issue) begin
+      send_lane <= 3'd0;
+    end
+  end
+
+  // register reads: the snapshot a lane at a time, or a cut-off count
+  reg  [1:0]   cut_read;
+  wire         snap_answer = write_slot & (op_kind == SNAP_READ);
+  wire         snap_last = snap_answer & (op_flags[2:0] == 3'd7);
+  wire [255:0] snap_word = {snap_full, bank_rdata[254:0]};
+  wire [31:0]  snap_lane = snap_word[32*op_flags[2:0] +: 32];
+  wire [15:0]  cut_lane = cut_read[1] ? cut[31:16] : cut[15:0];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cut_read <= 2'd0;
+    end else begin
+      cut_read <= {2{bus_cut_read & addressed}} & {bus_port[0], ~bus_port[0]};
+    end
+  end
+
+  // read bus stage
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_out <= 1'b0;
+      done_out <= 1'b0;
+      fail_out <= 1'b0;
+    end else begin
+      valid_out <= valid_in | snap_answer;
+      done_out <= done_in | snap_last | (|cut_read);
+      fail_out <= fail_in;
+    end
+  end
+
+  always @(posedge clk) begin
+    read_out <= read_in | ({32{snap_answer}} & snap_lane) | {16'd0, {16{|cut_read}} & cut_lane};
+  end
 
   // bank pins
   reg bank_enable;
@@ -420,7 +508,7 @@ module pm_slice (
     end else if (phase) begin
       bank_enable <= issue;
     end else begin
-      bank_enable <= op_valid & (op_stale ? (op_kind != SNAP_MAIN) : (op_kind != MOVE_SHORT));
+      bank_enable <= op_valid & (op_kind != SNAP_READ);
     end
   end
 

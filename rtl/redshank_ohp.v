@@ -1,5 +1,6 @@
 // Redshank-OHP top: eight port partitions, their 28 memories, the register
 // port, the PM engine and the alarm summary
+// The body below the port list is written by scripts/gen_top.py.
 module redshank_ohp (
   // management port
   input  wire         reg_clk,
@@ -345,27 +346,21 @@ module redshank_ohp (
     .rst_n    (reg_rst_sync_n)
   );
 
-  // register port
+  // register bus, broadcast east from reg_if
+  wire          bus_start;
+  wire          bus_load;
+  wire          bus_cmd;
+  wire          bus_cut_read;
+  wire          bus_cut_clear;
+  wire [2:0]    bus_port;
+  wire [1:0]    bus_lane;
   wire          bus_wr;
   wire [11:0]   bus_addr;
-  wire [127:0]  bus_wdata;
-  wire [7:0]    start_rx;
-  wire [7:0]    start_tx;
+  wire [31:0]   bus_wdata;
+  wire [1:0]    epoch;
   wire [7:0]    rx_up;
   wire [7:0]    rx_ready;
   wire [7:0]    tx_ready;
-  wire [7:0]    xing_done;
-  wire [7:0]    xing_fail;
-  wire [1023:0] xing_rdata;
-  wire [1:0]    epoch;
-  wire [3:0]    pm_cmd_req;
-  wire          pm_cmd_odd;
-  wire [6:0]    pm_cmd_chan;
-  wire [3:0]    pm_snap_load;
-  wire [3:0]    pm_cmd_done;
-  wire [1023:0] pm_snap;
-  wire [127:0]  pm_cut;
-  wire [7:0]    cut_clear;
   wire          alarm_clear;
   wire          mask_write;
   wire [2:0]    alarm_port;
@@ -374,43 +369,91 @@ module redshank_ohp (
   wire [119:0]  alarm;
   wire [119:0]  alarm_mask;
 
+  // read bus, from the east end through every crossing and PM slice to reg_if
+  wire [31:0]   read_xing7;
+  wire          valid_xing7;
+  wire          done_xing7;
+  wire          fail_xing7;
+  wire [31:0]   read_slice3;
+  wire          valid_slice3;
+  wire          done_slice3;
+  wire          fail_slice3;
+  wire [31:0]   read_xing6;
+  wire          valid_xing6;
+  wire          done_xing6;
+  wire          fail_xing6;
+  wire [31:0]   read_xing5;
+  wire          valid_xing5;
+  wire          done_xing5;
+  wire          fail_xing5;
+  wire [31:0]   read_slice2;
+  wire          valid_slice2;
+  wire          done_slice2;
+  wire          fail_slice2;
+  wire [31:0]   read_xing4;
+  wire          valid_xing4;
+  wire          done_xing4;
+  wire          fail_xing4;
+  wire [31:0]   read_xing3;
+  wire          valid_xing3;
+  wire          done_xing3;
+  wire          fail_xing3;
+  wire [31:0]   read_slice1;
+  wire          valid_slice1;
+  wire          done_slice1;
+  wire          fail_slice1;
+  wire [31:0]   read_xing2;
+  wire          valid_xing2;
+  wire          done_xing2;
+  wire          fail_xing2;
+  wire [31:0]   read_xing1;
+  wire          valid_xing1;
+  wire          done_xing1;
+  wire          fail_xing1;
+  wire [31:0]   read_slice0;
+  wire          valid_slice0;
+  wire          done_slice0;
+  wire          fail_slice0;
+  wire [31:0]   read_xing0;
+  wire          valid_xing0;
+  wire          done_xing0;
+  wire          fail_xing0;
+
   reg_if u_reg_if (
-    .clk        (reg_root),
-    .rst_n      (reg_rst_sync_n),
-    .scan_en    (scan_en),
-    .mgmt_req   (mgmt_req),
-    .mgmt_wr    (mgmt_wr),
-    .mgmt_addr  (mgmt_addr),
-    .mgmt_wdata (mgmt_wdata),
-    .mgmt_tick  (mgmt_tick),
-    .mgmt_ack   (mgmt_ack),
-    .mgmt_rdata (mgmt_rdata),
-    .bus_wr     (bus_wr),
-    .bus_addr   (bus_addr),
-    .bus_wdata  (bus_wdata),
-    .start_rx   (start_rx),
-    .start_tx   (start_tx),
-    .rx_ready   (rx_ready),
-    .tx_ready   (tx_ready),
-    .xing_done  (xing_done),
-    .xing_fail  (xing_fail),
-    .xing_rdata (xing_rdata),
-    .epoch      (epoch),
-    .pm_cmd_req (pm_cmd_req),
-    .pm_cmd_odd (pm_cmd_odd),
-    .pm_cmd_chan(pm_cmd_chan),
-    .pm_snap_load(pm_snap_load),
-    .pm_cmd_done(pm_cmd_done),
-    .pm_snap    (pm_snap),
-    .pm_cut     (pm_cut),
-    .cut_clear  (cut_clear),
-    .alarm_clear(alarm_clear),
-    .mask_write (mask_write),
-    .alarm_port (alarm_port),
-    .alarm_near (alarm_near),
-    .alarm_far  (alarm_far),
-    .alarm      (alarm),
-    .alarm_mask (alarm_mask)
+    .clk          (reg_root),
+    .rst_n        (reg_rst_sync_n),
+    .scan_en      (scan_en),
+    .mgmt_req     (mgmt_req),
+    .mgmt_wr      (mgmt_wr),
+    .mgmt_addr    (mgmt_addr),
+    .mgmt_wdata   (mgmt_wdata),
+    .mgmt_tick    (mgmt_tick),
+    .mgmt_ack     (mgmt_ack),
+    .mgmt_rdata   (mgmt_rdata),
+    .bus_start    (bus_start),
+    .bus_load     (bus_load),
+    .bus_cmd      (bus_cmd),
+    .bus_cut_read (bus_cut_read),
+    .bus_cut_clear(bus_cut_clear),
+    .bus_port     (bus_port),
+    .bus_lane     (bus_lane),
+    .bus_wr       (bus_wr),
+    .bus_addr     (bus_addr),
+    .bus_wdata    (bus_wdata),
+    .epoch        (epoch),
+    .rx_ready     (rx_ready),
+    .tx_ready     (tx_ready),
+    .read_data    (read_xing0),
+    .read_valid   (valid_xing0),
+    .read_done    (done_xing0),
+    .read_fail    (fail_xing0),
+    .alarm_clear  (alarm_clear),
+    .mask_write   (mask_write),
+    .alarm_port   (alarm_port),
+    .alarm_near   (alarm_near),
+    .alarm_far    (alarm_far),
+    .alarm        (alarm),
+    .alarm_mask   (alarm_mask)
   );
 
   // alarm summary
@@ -591,21 +634,30 @@ module redshank_ohp (
     .rdata(bwt_rdata_0)
   );
 
-  reg_xing u_reg_xing0 (
+  reg_xing #(
+    .PORT(3'd0)
+  ) u_reg_xing0 (
     .clk         (reg_root),
     .rst_n       (reg_rst_sync_n),
     .scan_en     (scan_en),
-    .start_rx    (start_rx[0]),
-    .start_tx    (start_tx[0]),
+    .bus_start   (bus_start),
+    .bus_load    (bus_load),
+    .bus_port    (bus_port),
+    .bus_lane    (bus_lane),
     .bus_wr      (bus_wr),
     .bus_addr    (bus_addr),
     .bus_wdata   (bus_wdata),
     .rx_up       (rx_up[0]),
     .rx_ready    (rx_ready[0]),
     .tx_ready    (tx_ready[0]),
-    .done        (xing_done[0]),
-    .fail        (xing_fail[0]),
-    .rdata       (xing_rdata[127:0]),
+    .read_in     (read_slice0),
+    .valid_in    (valid_slice0),
+    .done_in     (done_slice0),
+    .fail_in     (fail_slice0),
+    .read_out    (read_xing0),
+    .valid_out   (valid_xing0),
+    .done_out    (done_xing0),
+    .fail_out    (fail_xing0),
     .rga_rx_req  (rga_rx_req_0),
     .rga_rx_wr   (rga_rx_wr_0),
     .rga_rx_addr (rga_rx_addr_0),
@@ -773,21 +825,30 @@ module redshank_ohp (
     .rdata(bwt_rdata_1)
   );
 
-  reg_xing u_reg_xing1 (
+  reg_xing #(
+    .PORT(3'd1)
+  ) u_reg_xing1 (
     .clk         (reg_root),
     .rst_n       (reg_rst_sync_n),
     .scan_en     (scan_en),
-    .start_rx    (start_rx[1]),
-    .start_tx    (start_tx[1]),
+    .bus_start   (bus_start),
+    .bus_load    (bus_load),
+    .bus_port    (bus_port),
+    .bus_lane    (bus_lane),
     .bus_wr      (bus_wr),
     .bus_addr    (bus_addr),
     .bus_wdata   (bus_wdata),
     .rx_up       (rx_up[1]),
     .rx_ready    (rx_ready[1]),
     .tx_ready    (tx_ready[1]),
-    .done        (xing_done[1]),
-    .fail        (xing_fail[1]),
-    .rdata       (xing_rdata[255:128]),
+    .read_in     (read_xing2),
+    .valid_in    (valid_xing2),
+    .done_in     (done_xing2),
+    .fail_in     (fail_xing2),
+    .read_out    (read_xing1),
+    .valid_out   (valid_xing1),
+    .done_out    (done_xing1),
+    .fail_out    (fail_xing1),
     .rga_rx_req  (rga_rx_req_1),
     .rga_rx_wr   (rga_rx_wr_1),
     .rga_rx_addr (rga_rx_addr_1),
@@ -811,34 +872,41 @@ module redshank_ohp (
   wire [255:0] bank_wdata_0;
   wire [255:0] bank_rdata_0;
 
-  pm_slice u_pm_slice0 (
-    .clk        (reg_root),
-    .rst_n      (reg_rst_sync_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .epoch      (epoch),
-    .cmd_req    (pm_cmd_req[0]),
-    .cmd_odd    (pm_cmd_odd),
-    .cmd_chan   (pm_cmd_chan),
-    .snap_load  (pm_snap_load[0]),
-    .snap       (pm_snap[255:0]),
-    .cmd_done   (pm_cmd_done[0]),
-    .cut_clear  (cut_clear[1:0]),
-    .cut_count  (pm_cut[31:0]),
-    .alarm_valid(event_valid[0]),
-    .alarm_odd  (event_odd[0]),
-    .alarm_near (event_near[6:0]),
-    .alarm_far  (event_far[6:0]),
-    .pme_req    ({pme_req_1, pme_req_0}),
-    .pme_rec    ({pme_rec_1, pme_rec_0}),
-    .pme_backlog({pme_backlog_1, pme_backlog_0}),
-    .rx_up      (rx_up[1:0]),
-    .pme_ack    ({pme_ack_1, pme_ack_0}),
-    .bank_ce    (bank_ce_0),
-    .bank_we    (bank_we_0),
-    .bank_addr  (bank_addr_0),
-    .bank_wdata (bank_wdata_0),
-    .bank_rdata (bank_rdata_0)
+  pm_slice #(
+    .BANK(2'd0)
+  ) u_pm_slice0 (
+    .clk          (reg_root),
+    .rst_n        (reg_rst_sync_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .epoch        (epoch),
+    .bus_cmd      (bus_cmd),
+    .bus_cut_read (bus_cut_read),
+    .bus_cut_clear(bus_cut_clear),
+    .bus_port     (bus_port),
+    .bus_chan     (bus_wdata[6:0]),
+    .read_in      (read_xing1),
+    .valid_in     (valid_xing1),
+    .done_in      (done_xing1),
+    .fail_in      (fail_xing1),
+    .read_out     (read_slice0),
+    .valid_out    (valid_slice0),
+    .done_out     (done_slice0),
+    .fail_out     (fail_slice0),
+    .alarm_valid  (event_valid[0]),
+    .alarm_odd    (event_odd[0]),
+    .alarm_near   (event_near[6:0]),
+    .alarm_far    (event_far[6:0]),
+    .pme_req      ({pme_req_1, pme_req_0}),
+    .pme_rec      ({pme_rec_1, pme_rec_0}),
+    .pme_backlog  ({pme_backlog_1, pme_backlog_0}),
+    .rx_up        (rx_up[1:0]),
+    .pme_ack      ({pme_ack_1, pme_ack_0}),
+    .bank_ce      (bank_ce_0),
+    .bank_we      (bank_we_0),
+    .bank_addr    (bank_addr_0),
+    .bank_wdata   (bank_wdata_0),
+    .bank_rdata   (bank_rdata_0)
   );
 
   pm_bank_ram u_pm_bank0 (
@@ -1001,21 +1069,30 @@ module redshank_ohp (
     .rdata(bwt_rdata_2)
   );
 
-  reg_xing u_reg_xing2 (
+  reg_xing #(
+    .PORT(3'd2)
+  ) u_reg_xing2 (
     .clk         (reg_root),
     .rst_n       (reg_rst_sync_n),
     .scan_en     (scan_en),
-    .start_rx    (start_rx[2]),
-    .start_tx    (start_tx[2]),
+    .bus_start   (bus_start),
+    .bus_load    (bus_load),
+    .bus_port    (bus_port),
+    .bus_lane    (bus_lane),
     .bus_wr      (bus_wr),
     .bus_addr    (bus_addr),
     .bus_wdata   (bus_wdata),
     .rx_up       (rx_up[2]),
     .rx_ready    (rx_ready[2]),
     .tx_ready    (tx_ready[2]),
-    .done        (xing_done[2]),
-    .fail        (xing_fail[2]),
-    .rdata       (xing_rdata[383:256]),
+    .read_in     (read_slice1),
+    .valid_in    (valid_slice1),
+    .done_in     (done_slice1),
+    .fail_in     (fail_slice1),
+    .read_out    (read_xing2),
+    .valid_out   (valid_xing2),
+    .done_out    (done_xing2),
+    .fail_out    (fail_xing2),
     .rga_rx_req  (rga_rx_req_2),
     .rga_rx_wr   (rga_rx_wr_2),
     .rga_rx_addr (rga_rx_addr_2),
@@ -1183,21 +1260,30 @@ module redshank_ohp (
     .rdata(bwt_rdata_3)
   );
 
-  reg_xing u_reg_xing3 (
+  reg_xing #(
+    .PORT(3'd3)
+  ) u_reg_xing3 (
     .clk         (reg_root),
     .rst_n       (reg_rst_sync_n),
     .scan_en     (scan_en),
-    .start_rx    (start_rx[3]),
-    .start_tx    (start_tx[3]),
+    .bus_start   (bus_start),
+    .bus_load    (bus_load),
+    .bus_port    (bus_port),
+    .bus_lane    (bus_lane),
     .bus_wr      (bus_wr),
     .bus_addr    (bus_addr),
     .bus_wdata   (bus_wdata),
     .rx_up       (rx_up[3]),
     .rx_ready    (rx_ready[3]),
     .tx_ready    (tx_ready[3]),
-    .done        (xing_done[3]),
-    .fail        (xing_fail[3]),
-    .rdata       (xing_rdata[511:384]),
+    .read_in     (read_xing4),
+    .valid_in    (valid_xing4),
+    .done_in     (done_xing4),
+    .fail_in     (fail_xing4),
+    .read_out    (read_xing3),
+    .valid_out   (valid_xing3),
+    .done_out    (done_xing3),
+    .fail_out    (fail_xing3),
     .rga_rx_req  (rga_rx_req_3),
     .rga_rx_wr   (rga_rx_wr_3),
     .rga_rx_addr (rga_rx_addr_3),
@@ -1221,34 +1307,41 @@ module redshank_ohp (
   wire [255:0] bank_wdata_1;
   wire [255:0] bank_rdata_1;
 
-  pm_slice u_pm_slice1 (
-    .clk        (reg_root),
-    .rst_n      (reg_rst_sync_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .epoch      (epoch),
-    .cmd_req    (pm_cmd_req[1]),
-    .cmd_odd    (pm_cmd_odd),
-    .cmd_chan   (pm_cmd_chan),
-    .snap_load  (pm_snap_load[1]),
-    .snap       (pm_snap[511:256]),
-    .cmd_done   (pm_cmd_done[1]),
-    .cut_clear  (cut_clear[3:2]),
-    .cut_count  (pm_cut[63:32]),
-    .alarm_valid(event_valid[1]),
-    .alarm_odd  (event_odd[1]),
-    .alarm_near (event_near[13:7]),
-    .alarm_far  (event_far[13:7]),
-    .pme_req    ({pme_req_3, pme_req_2}),
-    .pme_rec    ({pme_rec_3, pme_rec_2}),
-    .pme_backlog({pme_backlog_3, pme_backlog_2}),
-    .rx_up      (rx_up[3:2]),
-    .pme_ack    ({pme_ack_3, pme_ack_2}),
-    .bank_ce    (bank_ce_1),
-    .bank_we    (bank_we_1),
-    .bank_addr  (bank_addr_1),
-    .bank_wdata (bank_wdata_1),
-    .bank_rdata (bank_rdata_1)
+  pm_slice #(
+    .BANK(2'd1)
+  ) u_pm_slice1 (
+    .clk          (reg_root),
+    .rst_n        (reg_rst_sync_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .epoch        (epoch),
+    .bus_cmd      (bus_cmd),
+    .bus_cut_read (bus_cut_read),
+    .bus_cut_clear(bus_cut_clear),
+    .bus_port     (bus_port),
+    .bus_chan     (bus_wdata[6:0]),
+    .read_in      (read_xing3),
+    .valid_in     (valid_xing3),
+    .done_in      (done_xing3),
+    .fail_in      (fail_xing3),
+    .read_out     (read_slice1),
+    .valid_out    (valid_slice1),
+    .done_out     (done_slice1),
+    .fail_out     (fail_slice1),
+    .alarm_valid  (event_valid[1]),
+    .alarm_odd    (event_odd[1]),
+    .alarm_near   (event_near[13:7]),
+    .alarm_far    (event_far[13:7]),
+    .pme_req      ({pme_req_3, pme_req_2}),
+    .pme_rec      ({pme_rec_3, pme_rec_2}),
+    .pme_backlog  ({pme_backlog_3, pme_backlog_2}),
+    .rx_up        (rx_up[3:2]),
+    .pme_ack      ({pme_ack_3, pme_ack_2}),
+    .bank_ce      (bank_ce_1),
+    .bank_we      (bank_we_1),
+    .bank_addr    (bank_addr_1),
+    .bank_wdata   (bank_wdata_1),
+    .bank_rdata   (bank_rdata_1)
   );
 
   pm_bank_ram u_pm_bank1 (
@@ -1411,21 +1504,30 @@ module redshank_ohp (
     .rdata(bwt_rdata_4)
   );
 
-  reg_xing u_reg_xing4 (
+  reg_xing #(
+    .PORT(3'd4)
+  ) u_reg_xing4 (
     .clk         (reg_root),
     .rst_n       (reg_rst_sync_n),
     .scan_en     (scan_en),
-    .start_rx    (start_rx[4]),
-    .start_tx    (start_tx[4]),
+    .bus_start   (bus_start),
+    .bus_load    (bus_load),
+    .bus_port    (bus_port),
+    .bus_lane    (bus_lane),
     .bus_wr      (bus_wr),
     .bus_addr    (bus_addr),
     .bus_wdata   (bus_wdata),
     .rx_up       (rx_up[4]),
     .rx_ready    (rx_ready[4]),
     .tx_ready    (tx_ready[4]),
-    .done        (xing_done[4]),
-    .fail        (xing_fail[4]),
-    .rdata       (xing_rdata[639:512]),
+    .read_in     (read_slice2),
+    .valid_in    (valid_slice2),
+    .done_in     (done_slice2),
+    .fail_in     (fail_slice2),
+    .read_out    (read_xing4),
+    .valid_out   (valid_xing4),
+    .done_out    (done_xing4),
+    .fail_out    (fail_xing4),
     .rga_rx_req  (rga_rx_req_4),
     .rga_rx_wr   (rga_rx_wr_4),
     .rga_rx_addr (rga_rx_addr_4),
@@ -1593,21 +1695,30 @@ module redshank_ohp (
     .rdata(bwt_rdata_5)
   );
 
-  reg_xing u_reg_xing5 (
+  reg_xing #(
+    .PORT(3'd5)
+  ) u_reg_xing5 (
     .clk         (reg_root),
     .rst_n       (reg_rst_sync_n),
     .scan_en     (scan_en),
-    .start_rx    (start_rx[5]),
-    .start_tx    (start_tx[5]),
+    .bus_start   (bus_start),
+    .bus_load    (bus_load),
+    .bus_port    (bus_port),
+    .bus_lane    (bus_lane),
     .bus_wr      (bus_wr),
     .bus_addr    (bus_addr),
     .bus_wdata   (bus_wdata),
     .rx_up       (rx_up[5]),
     .rx_ready    (rx_ready[5]),
     .tx_ready    (tx_ready[5]),
-    .done        (xing_done[5]),
-    .fail        (xing_fail[5]),
-    .rdata       (xing_rdata[767:640]),
+    .read_in     (read_xing6),
+    .valid_in    (valid_xing6),
+    .done_in     (done_xing6),
+    .fail_in     (fail_xing6),
+    .read_out    (read_xing5),
+    .valid_out   (valid_xing5),
+    .done_out    (done_xing5),
+    .fail_out    (fail_xing5),
     .rga_rx_req  (rga_rx_req_5),
     .rga_rx_wr   (rga_rx_wr_5),
     .rga_rx_addr (rga_rx_addr_5),
@@ -1631,34 +1742,41 @@ module redshank_ohp (
   wire [255:0] bank_wdata_2;
   wire [255:0] bank_rdata_2;
 
-  pm_slice u_pm_slice2 (
-    .clk        (reg_root),
-    .rst_n      (reg_rst_sync_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .epoch      (epoch),
-    .cmd_req    (pm_cmd_req[2]),
-    .cmd_odd    (pm_cmd_odd),
-    .cmd_chan   (pm_cmd_chan),
-    .snap_load  (pm_snap_load[2]),
-    .snap       (pm_snap[767:512]),
-    .cmd_done   (pm_cmd_done[2]),
-    .cut_clear  (cut_clear[5:4]),
-    .cut_count  (pm_cut[95:64]),
-    .alarm_valid(event_valid[2]),
-    .alarm_odd  (event_odd[2]),
-    .alarm_near (event_near[20:14]),
-    .alarm_far  (event_far[20:14]),
-    .pme_req    ({pme_req_5, pme_req_4}),
-    .pme_rec    ({pme_rec_5, pme_rec_4}),
-    .pme_backlog({pme_backlog_5, pme_backlog_4}),
-    .rx_up      (rx_up[5:4]),
-    .pme_ack    ({pme_ack_5, pme_ack_4}),
-    .bank_ce    (bank_ce_2),
-    .bank_we    (bank_we_2),
-    .bank_addr  (bank_addr_2),
-    .bank_wdata (bank_wdata_2),
-    .bank_rdata (bank_rdata_2)
+  pm_slice #(
+    .BANK(2'd2)
+  ) u_pm_slice2 (
+    .clk          (reg_root),
+    .rst_n        (reg_rst_sync_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .epoch        (epoch),
+    .bus_cmd      (bus_cmd),
+    .bus_cut_read (bus_cut_read),
+    .bus_cut_clear(bus_cut_clear),
+    .bus_port     (bus_port),
+    .bus_chan     (bus_wdata[6:0]),
+    .read_in      (read_xing5),
+    .valid_in     (valid_xing5),
+    .done_in      (done_xing5),
+    .fail_in      (fail_xing5),
+    .read_out     (read_slice2),
+    .valid_out    (valid_slice2),
+    .done_out     (done_slice2),
+    .fail_out     (fail_slice2),
+    .alarm_valid  (event_valid[2]),
+    .alarm_odd    (event_odd[2]),
+    .alarm_near   (event_near[20:14]),
+    .alarm_far    (event_far[20:14]),
+    .pme_req      ({pme_req_5, pme_req_4}),
+    .pme_rec      ({pme_rec_5, pme_rec_4}),
+    .pme_backlog  ({pme_backlog_5, pme_backlog_4}),
+    .rx_up        (rx_up[5:4]),
+    .pme_ack      ({pme_ack_5, pme_ack_4}),
+    .bank_ce      (bank_ce_2),
+    .bank_we      (bank_we_2),
+    .bank_addr    (bank_addr_2),
+    .bank_wdata   (bank_wdata_2),
+    .bank_rdata   (bank_rdata_2)
   );
 
   pm_bank_ram u_pm_bank2 (
@@ -1821,21 +1939,30 @@ module redshank_ohp (
     .rdata(bwt_rdata_6)
   );
 
-  reg_xing u_reg_xing6 (
+  reg_xing #(
+    .PORT(3'd6)
+  ) u_reg_xing6 (
     .clk         (reg_root),
     .rst_n       (reg_rst_sync_n),
     .scan_en     (scan_en),
-    .start_rx    (start_rx[6]),
-    .start_tx    (start_tx[6]),
+    .bus_start   (bus_start),
+    .bus_load    (bus_load),
+    .bus_port    (bus_port),
+    .bus_lane    (bus_lane),
     .bus_wr      (bus_wr),
     .bus_addr    (bus_addr),
     .bus_wdata   (bus_wdata),
     .rx_up       (rx_up[6]),
     .rx_ready    (rx_ready[6]),
     .tx_ready    (tx_ready[6]),
-    .done        (xing_done[6]),
-    .fail        (xing_fail[6]),
-    .rdata       (xing_rdata[895:768]),
+    .read_in     (read_slice3),
+    .valid_in    (valid_slice3),
+    .done_in     (done_slice3),
+    .fail_in     (fail_slice3),
+    .read_out    (read_xing6),
+    .valid_out   (valid_xing6),
+    .done_out    (done_xing6),
+    .fail_out    (fail_xing6),
     .rga_rx_req  (rga_rx_req_6),
     .rga_rx_wr   (rga_rx_wr_6),
     .rga_rx_addr (rga_rx_addr_6),
@@ -2003,21 +2130,30 @@ module redshank_ohp (
     .rdata(bwt_rdata_7)
   );
 
-  reg_xing u_reg_xing7 (
+  reg_xing #(
+    .PORT(3'd7)
+  ) u_reg_xing7 (
     .clk         (reg_root),
     .rst_n       (reg_rst_sync_n),
     .scan_en     (scan_en),
-    .start_rx    (start_rx[7]),
-    .start_tx    (start_tx[7]),
+    .bus_start   (bus_start),
+    .bus_load    (bus_load),
+    .bus_port    (bus_port),
+    .bus_lane    (bus_lane),
     .bus_wr      (bus_wr),
     .bus_addr    (bus_addr),
     .bus_wdata   (bus_wdata),
     .rx_up       (rx_up[7]),
     .rx_ready    (rx_ready[7]),
     .tx_ready    (tx_ready[7]),
-    .done        (xing_done[7]),
-    .fail        (xing_fail[7]),
-    .rdata       (xing_rdata[1023:896]),
+    .read_in     (32'd0),
+    .valid_in    (1'b0),
+    .done_in     (1'b0),
+    .fail_in     (1'b0),
+    .read_out    (read_xing7),
+    .valid_out   (valid_xing7),
+    .done_out    (done_xing7),
+    .fail_out    (fail_xing7),
     .rga_rx_req  (rga_rx_req_7),
     .rga_rx_wr   (rga_rx_wr_7),
     .rga_rx_addr (rga_rx_addr_7),
@@ -2041,34 +2177,41 @@ module redshank_ohp (
   wire [255:0] bank_wdata_3;
   wire [255:0] bank_rdata_3;
 
-  pm_slice u_pm_slice3 (
-    .clk        (reg_root),
-    .rst_n      (reg_rst_sync_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .epoch      (epoch),
-    .cmd_req    (pm_cmd_req[3]),
-    .cmd_odd    (pm_cmd_odd),
-    .cmd_chan   (pm_cmd_chan),
-    .snap_load  (pm_snap_load[3]),
-    .snap       (pm_snap[1023:768]),
-    .cmd_done   (pm_cmd_done[3]),
-    .cut_clear  (cut_clear[7:6]),
-    .cut_count  (pm_cut[127:96]),
-    .alarm_valid(event_valid[3]),
-    .alarm_odd  (event_odd[3]),
-    .alarm_near (event_near[27:21]),
-    .alarm_far  (event_far[27:21]),
-    .pme_req    ({pme_req_7, pme_req_6}),
-    .pme_rec    ({pme_rec_7, pme_rec_6}),
-    .pme_backlog({pme_backlog_7, pme_backlog_6}),
-    .rx_up      (rx_up[7:6]),
-    .pme_ack    ({pme_ack_7, pme_ack_6}),
-    .bank_ce    (bank_ce_3),
-    .bank_we    (bank_we_3),
-    .bank_addr  (bank_addr_3),
-    .bank_wdata (bank_wdata_3),
-    .bank_rdata (bank_rdata_3)
+  pm_slice #(
+    .BANK(2'd3)
+  ) u_pm_slice3 (
+    .clk          (reg_root),
+    .rst_n        (reg_rst_sync_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .epoch        (epoch),
+    .bus_cmd      (bus_cmd),
+    .bus_cut_read (bus_cut_read),
+    .bus_cut_clear(bus_cut_clear),
+    .bus_port     (bus_port),
+    .bus_chan     (bus_wdata[6:0]),
+    .read_in      (read_xing7),
+    .valid_in     (valid_xing7),
+    .done_in      (done_xing7),
+    .fail_in      (fail_xing7),
+    .read_out     (read_slice3),
+    .valid_out    (valid_slice3),
+    .done_out     (done_slice3),
+    .fail_out     (fail_slice3),
+    .alarm_valid  (event_valid[3]),
+    .alarm_odd    (event_odd[3]),
+    .alarm_near   (event_near[27:21]),
+    .alarm_far    (event_far[27:21]),
+    .pme_req      ({pme_req_7, pme_req_6}),
+    .pme_rec      ({pme_rec_7, pme_rec_6}),
+    .pme_backlog  ({pme_backlog_7, pme_backlog_6}),
+    .rx_up        (rx_up[7:6]),
+    .pme_ack      ({pme_ack_7, pme_ack_6}),
+    .bank_ce      (bank_ce_3),
+    .bank_we      (bank_we_3),
+    .bank_addr    (bank_addr_3),
+    .bank_wdata   (bank_wdata_3),
+    .bank_rdata   (bank_rdata_3)
   );
 
   pm_bank_ram u_pm_bank3 (
