@@ -20,3 +20,4 @@ r08,2026-12-20,ohp_port,global_route,0.148,0.000,-0.006,0,,3390.6,16397,5ce53fb,
 r08,2026-12-20,redshank_ohp,global_place,0.036,0.000,-0.005,,,5003.4,39571,5ce53fb,partition view of r08; top RTL of the working tree (5178 registers)
 r08,2026-12-20,redshank_ohp,detail_place,0.104,0.000,-0.007,,,5314.3,42244,5ce53fb,two chains of 2589
 r08,2026-12-20,redshank_ohp,global_route,-0.085,-0.165,-0.008,221932,,5314.3,42244,5ce53fb,17% of the die over capacity; rga_reg_ready from the west end to ports 7 0 6
+r09,2026-12-20,redshank_ohp,global_route,0.176,0.000,,50,,,33789,416e18b,read and write buses along the strip; 22388 cells at synthesis
