@@ -26,3 +26,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 EQUIV = tools/equiv.sh
 
 TOOL_FILES = $(SYNTH_SCRIPT) $(PNR_HOOKS) $(EQUIV) tools/tools.mk
+
+# four-state simulation of a netlist with the kit's cell models, for the scan and reset checks
+NETLIST_SIM = tools/netlist_sim.sh
+TOOL_FILES += $(NETLIST_SIM)
