@@ -1,6 +1,6 @@
 # Redshank-OHP: synthesis and layout of the port partition and the top
 #
-#   make ohp_port-synth | ohp_port-floorplan | ohp_port-place | ohp_port-abstract
+#   make ohp_port-synth | ohp_port-floorplan | ohp_port-place | ohp_port-route | ohp_port-views
 #   make redshank_ohp-synth | redshank_ohp-floorplan | redshank_ohp-place
 #   make ohp_port-picture | redshank_ohp-picture
 #   make ci-flow
@@ -18,12 +18,19 @@ LEVEL_ENGINES ?=
 
 LEVELS := ohp_port redshank_ohp
 RTL := $(sort $(wildcard rtl/*.v))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
-ohp_port_RTL := $(filter-out rtl/redshank_ohp.v,$(RTL))
+# the flow's shared Tcl, which every layout stage sources; the stages after
+# placement also read closure.tcl and the shift constraints
+FLOW_LIB := $(addprefix flow/lib/,settings.tcl geometry.tcl report.tcl scan.tcl pins.tcl ports.tcl)
+CLOSE_LIB := flow/lib/closure.tcl
+
+# the partition's own files, as its design file lists them, so that a change
+# to the top's RTL leaves the partition as it is
+ohp_port_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/ohp_port.json"))["files"])')
 ohp_port_BLACKBOX :=
 ohp_port_PARAMS := $(if $(LEVEL_ENGINES),LEVEL_ENGINES $(LEVEL_ENGINES))
 ohp_port_STAGES := floorplan pins pdn scan_swap global_place scan_stitch detail_place route_report
+ohp_port_CLOSE_STAGES := clock_tree timing_repair global_route detail_route fill final
 
 redshank_ohp_RTL := $(RTL)
 redshank_ohp_BLACKBOX := ohp_port
@@ -35,6 +42,7 @@ redshank_ohp_macros_DEPS := flow/redshank_ohp/clock.tcl
 # stage scripts: the level's own, else the shared one
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/lib/$(2).tcl)
 sdc = constraints/$(1).func.sdc
+shift_sdc = constraints/$(1).shift.sdc
 
 # output of each stage
 out_floorplan := 2_floorplan.odb
@@ -46,6 +54,12 @@ out_global_place := 7_gpl.odb
 out_scan_stitch := 8_stitch.odb
 out_detail_place := 9_place.odb
 out_route_report := 10_route.odb
+out_clock_tree := 11_cts.odb
+out_timing_repair := 12_repair.odb
+out_global_route := 13_grt.odb
+out_detail_route := 14_route.odb
+out_fill := 15_fill.odb
+out_final := final.odb
 
 # A sum of the inputs, rewritten only when it changes, so that a stage whose
 # inputs kept their content is not run again.
@@ -55,7 +69,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-run_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(call sdc,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v \
+run_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(call sdc,$(1)) SHIFT_SDC=$(call shift_sdc,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v \
 	PNR_HOOKS=$(PNR_HOOKS) $(if $(filter redshank_ohp,$(1)),BLOCK_LEFS=$(word 1,$(redshank_ohp_BLOCK)) BLOCK_LIBS=$(word 2,$(redshank_ohp_BLOCK)))
 
 # synthesis of a level
@@ -89,13 +103,16 @@ $(BUILD)/$(1)/$(out_$(2)): $(BUILD)/$(1)/$(2).sum
 	@$(run_env) $(PNR) $(call stage_script,$(1),$(2)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 	@grep -h "^metrics\|^chain\|^scan flops" $(BUILD)/$(1)/logs/$(2).log || true
-	@if [ $(2) = route_report ]; then echo "global route overflow: $$$$($$(ROUTE_OVERFLOW) $(BUILD)/$(1)/logs/$(2).log) tracks"; fi
+	@if [ -n "$(filter route_report global_route,$(2))" ]; then echo "global route overflow: $$$$($$(ROUTE_OVERFLOW) $(BUILD)/$(1)/logs/$(2).log) tracks"; fi
 endef
 
-# chain the stages of a level, each from the output of the one before
+# chain the stages of a level, each from the output of the one before; the
+# stages after placement start again from the placed design
 define level_rules
 $(call synth_rules,$(1))
 $(foreach stage,$($(1)_STAGES),$(eval $(call stage_rules,$(1),$(stage),$(BUILD)/$(1)/$(if $(prev_$(1)),$(out_$(prev_$(1))),1_synth.v)))$(eval prev_$(1) := $(stage)))
+$(eval prev_$(1) := detail_place)
+$(foreach stage,$($(1)_CLOSE_STAGES),$(eval $(1)_$(stage)_DEPS += $(CLOSE_LIB) $(call shift_sdc,$(1)))$(eval $(call stage_rules,$(1),$(stage),$(BUILD)/$(1)/$(out_$(prev_$(1)))))$(eval prev_$(1) := $(stage)))
 $(1)-floorplan: $(BUILD)/$(1)/6_scan.odb
 $(1)-place: $(BUILD)/$(1)/10_route.odb
 $(1)-picture: $(BUILD)/$(1)/10_route.odb
@@ -108,17 +125,59 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# the partition's abstract and timing view for the top
-$(BUILD)/ohp_port/abstract.sum: SETTINGS = abstract
-$(BUILD)/ohp_port/abstract.sum: flow/ohp_port/abstract.tcl $(BUILD)/ohp_port/9_place.odb flow/ohp_port/setup.tcl $(FLOW_LIB) $(call sdc,ohp_port) FORCE
+# The routed partition: DEF and netlist beside the database, the GDS with the
+# cells' layouts, and a picture
+PART = $(BUILD)/ohp_port
+
+$(PART)/final.def $(PART)/final.v $(PART)/final.stream: $(PART)/final.odb ;
+
+$(PART)/gds.sum: SETTINGS = gds
+$(PART)/gds.sum: flow/lib/stream.py $(PART)/final.def $(PART)/final.stream FORCE
 	$(stamp)
 
-$(redshank_ohp_BLOCK) &: $(BUILD)/ohp_port/abstract.sum
-	@echo "ohp_port: abstract"
-	@$(call run_env,ohp_port) $(PNR) flow/ohp_port/abstract.tcl > $(BUILD)/ohp_port/logs/abstract.log 2>&1 \
-	  || (tail -30 $(BUILD)/ohp_port/logs/abstract.log; exit 1)
+$(PART)/final.gds: $(PART)/gds.sum
+	@echo "ohp_port: gds"
+	@$(PIN) klayout -zz -rd layout_def=$(PART)/final.def -rd listing=$(PART)/final.stream -rd gds_out=$@ \
+	  -r flow/lib/stream.py > $(PART)/logs/gds.log 2>&1 || (tail -20 $(PART)/logs/gds.log; exit 1)
+	@tail -1 $(PART)/logs/gds.log
 
-ohp_port-abstract: $(redshank_ohp_BLOCK)
+$(PART)/reports/route.png: $(PART)/final.def flow/lib/picture.tcl
+	@mkdir -p $(dir $@)
+	@$(call run_env,ohp_port) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 PICTURE_NETS=1 \
+	  $(VIEWER) flow/lib/picture.tcl > $(PART)/logs/route_picture.log 2>&1 || (tail -10 $(PART)/logs/route_picture.log; exit 1)
+	@echo "ohp_port: $@"
+
+ohp_port-route: $(PART)/final.gds $(PART)/reports/route.png
+
+# Views for the top, from the routed partition: the abstract and the views'
+# constraints, then Liberty and SPEF of each corner in a session of its own
+VIEW_CORNERS := ss tt ff
+PART_VIEWS := $(PART)/ohp_port.lef $(PART)/ohp_port.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(PART)/ohp_port_$(corner).lib $(PART)/ohp_port_$(corner).spef)
+
+$(PART)/abstract.sum: SETTINGS = abstract
+$(PART)/abstract.sum: flow/ohp_port/abstract.tcl $(PART)/final.odb flow/ohp_port/setup.tcl $(FLOW_LIB) $(call sdc,ohp_port) FORCE
+	$(stamp)
+
+$(PART)/ohp_port.lef $(PART)/ohp_port.sdc &: $(PART)/abstract.sum
+	@echo "ohp_port: abstract"
+	@$(call run_env,ohp_port) $(PNR) flow/ohp_port/abstract.tcl > $(PART)/logs/abstract.log 2>&1 \
+	  || (tail -30 $(PART)/logs/abstract.log; exit 1)
+
+define view_rules
+$(PART)/view_$(1).sum: SETTINGS = view $(1)
+$(PART)/view_$(1).sum: flow/ohp_port/timing_view.tcl $(PART)/final.odb $(PART)/ohp_port.sdc flow/ohp_port/setup.tcl $(FLOW_LIB) $(CLOSE_LIB) FORCE
+	$$(stamp)
+
+$(PART)/ohp_port_$(1).lib $(PART)/ohp_port_$(1).spef &: $(PART)/view_$(1).sum
+	@echo "ohp_port: timing view $(1)"
+	@$(call run_env,ohp_port) VIEW_CORNER=$(1) $(PNR) flow/ohp_port/timing_view.tcl > $(PART)/logs/view_$(1).log 2>&1 \
+	  || (tail -30 $(PART)/logs/view_$(1).log; exit 1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
+
+ohp_port-views: $(PART_VIEWS)
+ohp_port-abstract: ohp_port-views
 
 # CI: the partition through global placement and stitching, its checks, and
 # equivalence of that netlist with the RTL
@@ -135,7 +194,7 @@ ci-flow: $(BUILD)/ohp_port/8_stitch.odb
 	exit $$failed
 
 FORCE:
-.PHONY: FORCE ci-flow ohp_port-abstract
+.PHONY: FORCE ci-flow ohp_port-route ohp_port-views ohp_port-abstract
 
 # ---------------------------------------------------------------------------
 # Continuous integration: make ci runs every check of a landing, goes on past
@@ -197,3 +256,93 @@ $(CI_OUT)/floorplan-bad.pass:
 	@touch $@
 
 .PHONY: ci
+
+# ---------------------------------------------------------------------------
+# Own checks: scan shift and reset of the netlists in the simulator, layout
+# figures against the specification's targets, and flat timing across the
+# hierarchy. Each prints PASS or FAIL with its figure and keeps its files in
+# build/checks. A -bad target runs its check on a damaged input and passes
+# only when the check fails there on every figure that the damage breaks.
+
+CHECKS = $(BUILD)/checks
+CHECK_NETLIST_STAGES := 8_stitch.v final.v
+CHECK_LAYOUT_STAGES := 9_place.odb 11_cts.odb 12_repair.odb 13_grt.odb 14_route.odb 15_fill.odb final.odb
+
+# the newest of a level's files, or else the oldest name, which then fails as missing
+newest = $(or $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,$(2)))),$(BUILD)/$(1)/$(firstword $(2)))
+
+PORT_NETLIST = $(call newest,ohp_port,$(CHECK_NETLIST_STAGES))
+PORT_CHAINS = $(BUILD)/ohp_port/8_stitch.chains
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulator $(NETLIST_SIM)
+RESET_SIM = python3 scripts/reset_sim.py --simulator $(NETLIST_SIM)
+LAYOUT_FIGURES = OUT_DIR=$(CHECKS) $(PNR) scripts/layout_figures.tcl
+CHECK_LINES = grep -E '^(PASS|FAIL|pass|damaged|clock )'
+
+# $(1) name, $(2) command
+define run_check
+	@mkdir -p $(CHECKS)
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; $(CHECK_LINES) $(CHECKS)/$(1).log || tail -20 $(CHECKS)/$(1).log; exit $$status
+endef
+
+# $(1) name, $(2) command on a damaged input, $(3) the lines that it must print
+define run_bad_check
+	@mkdir -p $(CHECKS)
+	@if $(2) > $(CHECKS)/$(1).log 2>&1; then $(CHECK_LINES) $(CHECKS)/$(1).log; echo "FAIL $(1): the damaged input passed"; exit 1; fi
+	@$(CHECK_LINES) $(CHECKS)/$(1).log || tail -20 $(CHECKS)/$(1).log
+	@for line in $(3); do grep -q "^$$line" $(CHECKS)/$(1).log || { echo "FAIL $(1): no line '$$line'"; exit 1; }; done
+	@echo "PASS $(1): the check failed on the damaged input, as it must"
+endef
+
+check-scan-ohp_port:
+	$(call run_check,scan_ohp_port,$(SCAN_SHIFT) --netlist $(PORT_NETLIST) --chains $(PORT_CHAINS) --out $(CHECKS)/scan_ohp_port)
+
+check-scan-redshank_ohp:
+	$(call run_check,scan_redshank_ohp,$(SCAN_SHIFT) --netlist $(call newest,redshank_ohp,$(CHECK_NETLIST_STAGES)) \
+	  --netlist $(PORT_NETLIST) --chains $(BUILD)/redshank_ohp/8_stitch.chains --block-chains $(PORT_CHAINS) --out $(CHECKS)/scan_redshank_ohp)
+
+check-scan-bad:
+	$(call run_bad_check,scan_cut,$(SCAN_SHIFT) --netlist $(PORT_NETLIST) --chains $(PORT_CHAINS) --cut 1:1000 --out $(CHECKS)/scan_cut,"FAIL  chain 1" "FAIL scan shift")
+	$(call run_bad_check,scan_swap,$(SCAN_SHIFT) --netlist $(PORT_NETLIST) --chains $(PORT_CHAINS) --swap 2:100:200 --out $(CHECKS)/scan_swap,"FAIL  chain 2" "FAIL scan shift")
+
+check-reset:
+	$(call run_check,reset_ohp_port,$(RESET_SIM) --netlist $(PORT_NETLIST) --out $(CHECKS)/reset_ohp_port)
+
+check-reset-bad:
+	$(call run_bad_check,reset_lost,$(RESET_SIM) --netlist $(PORT_NETLIST) --drop-reset igo_valid --out $(CHECKS)/reset_lost,"FAIL  igo_valid" "FAIL reset")
+
+check-layout-ohp_port:
+	$(call run_check,layout_ohp_port,$(call run_env,ohp_port) LAYOUT=$(call newest,ohp_port,$(CHECK_LAYOUT_STAGES)) $(LAYOUT_FIGURES))
+
+check-layout-redshank_ohp:
+	$(call run_check,layout_redshank_ohp,$(call run_env,redshank_ohp) LAYOUT=$(call newest,redshank_ohp,$(CHECK_LAYOUT_STAGES)) $(LAYOUT_FIGURES))
+
+# every limit tightened below its figure, and SLVT cells swapped in
+check-layout-bad:
+	$(call run_bad_check,layout_damaged_ohp_port,$(call run_env,ohp_port) LAYOUT=$(call newest,ohp_port,$(CHECK_LAYOUT_STAGES)) \
+	  LIMITS="hold_buffer_pct 0.001 utilization_pct 1 skew_ps 1 insertion_ps 1" DAMAGE="slvt 8000" $(LAYOUT_FIGURES), \
+	  "FAIL hold buffers" "FAIL SLVT cells" "FAIL utilization" "FAIL clock skew" "FAIL clock insertion")
+	$(call run_bad_check,layout_damaged_redshank_ohp,$(call run_env,redshank_ohp) LAYOUT=$(call newest,redshank_ohp,$(CHECK_LAYOUT_STAGES)) \
+	  LIMITS="channel_um 1" $(LAYOUT_FIGURES),"FAIL channels")
+
+# Flat timing needs the routed top; ASAP7 has one set of extraction rules, so
+# one SPEF of the top serves both corners.
+FLAT_TOP_NETLIST ?= $(BUILD)/redshank_ohp/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/redshank_ohp/final.spef
+
+check-flat-timing:
+	@mkdir -p $(CHECKS); status=0; \
+	for mode in func shift; do for corner in ss ff; do \
+	  log=$(CHECKS)/flat_timing_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner OUT_DIR=$(CHECKS) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    BLOCK_NETLIST=$(BUILD)/ohp_port/final.v BLOCK_SPEF=$(BUILD)/ohp_port/ohp_port_$$corner.spef \
+	    $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  $(CHECK_LINES) $$log || tail -20 $$log; \
+	done; done; exit $$status
+
+OWN_CHECKS := check-scan-ohp_port check-scan-redshank_ohp check-scan-bad check-reset check-reset-bad \
+  check-layout-ohp_port check-layout-redshank_ohp check-layout-bad check-flat-timing
+
+own-checks:
+	@$(MAKE) -k --no-print-directory $(OWN_CHECKS)
+
+.PHONY: own-checks $(OWN_CHECKS)

@@ -21,3 +21,18 @@ r08,2026-12-20,redshank_ohp,global_place,0.036,0.000,-0.005,,,5003.4,39571,5ce53
 r08,2026-12-20,redshank_ohp,detail_place,0.104,0.000,-0.007,,,5314.3,42244,5ce53fb,two chains of 2589
 r08,2026-12-20,redshank_ohp,global_route,-0.085,-0.165,-0.008,221932,,5314.3,42244,5ce53fb,17% of the die over capacity; rga_reg_ready from the west end to ports 7 0 6
 r09,2026-12-20,redshank_ohp,global_route,0.176,0.000,,50,,,33789,416e18b,read and write buses along the strip; 22388 cells at synthesis
+r10,2026-12-20,ohp_port,timing_repair,0.000,0.000,0.006,,,3713.7,19812,fda7ab3,first tree and repair in both modes at SS and FF; skew 17 ps; insertion 210 ps; hold cells 7.0%
+r10,2026-12-20,ohp_port,detail_route,0.006,0.000,0.006,0,0,3758.4,20362,fda7ab3,signals on M1-M6; buffers only for hold: 304.7 um2 (8.1%) over the 8% budget; fill stopped (DPL-0050)
+r11,2026-12-20,ohp_port,timing_repair,0.000,0.000,0.002,,,3581.8,18206,fda7ab3,delay cells for hold; hold cells 3.6%
+r11,2026-12-20,ohp_port,detail_route,0.006,0.000,0.005,0,1,3629.5,19053,fda7ab3,hold cells 4.7%; one M1 corner-spacing marker left at an HB4xp67 input
+r12,2026-12-20,ohp_port,detail_route,-0.017,-0.135,-0.002,0,0,3620.1,18800,fda7ab3,signals on M2-M6; SS libraries linked first; memory outputs miss setup through delay-cell chains
+r13,2026-12-20,ohp_port,detail_route,0.007,0.000,0.005,0,0,3746.3,20224,fda7ab3,two-pass hold repair: buffers at the memory outputs; hold cells 7.1%; skew 16 ps; insertion 200 ps
+r13,2026-12-20,ohp_port,signoff,0.010,,0.007,,0,3746.3,20224,fda7ab3,timing+layout: slack passes; parasitics power ir fail on scan_out[k]_buffer names; 261 ports without a buffer
+r14,2026-12-20,ohp_port,detail_route,0.001,0.000,0.008,0,0,3766.8,20774,fda7ab3,725 port buffers kept by dont_touch; scan-out buffers renamed; hold cells 6.5%
+r14,2026-12-20,ohp_port,signoff,0.022,,0.008,,0,3766.8,20774,fda7ab3,timing+layout: 12 pass; electrical fails on slew of scan_en's tree (332 ps against 320)
+r15,2026-12-20,ohp_port,clock_tree,0.118,0.000,-0.071,,,3516.2,17484,aacc1f9,rx and tx trees of BUFx12 on M5; skew 20 ps; insertion 208 ps at SS; scan_en tree 219 buffers in 9 levels
+r15,2026-12-20,ohp_port,timing_repair,0.001,0.000,0.005,,,3705.8,19884,aacc1f9,slew repair with scan_en's case analysis lifted; hold cells 5.1%
+r15,2026-12-20,ohp_port,global_route,0.003,0.000,0.005,0,,3758.7,20648,aacc1f9,M2-M6 with 25% adjustment; hold cells 6.2%
+r15,2026-12-20,ohp_port,detail_route,0.001,0.000,0.007,0,0,3781.5,20947,aacc1f9,after fill and final; hold cells 254.9 um2 (6.7%); skew 19.5 ps; insertion 203 ps
+r15,2026-12-20,ohp_port,signoff,0.021,,0.008,,0,3781.5,20947,aacc1f9,timing+layout: 13 of 13 pass; latency 197 ps; skew 36 ps; port skew 20 ps; IR 0.30%; 10.8 mW; utilization 67.6%
+r15,2026-12-20,ohp_port,signoff_decks,,,,,0,3781.5,20947,aacc1f9,drc and lvs on final.gds: both pass; 16384 markers in rules that stock blocks break (36 of 75 windows)

@@ -3,7 +3,13 @@
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 source [file join $flow_dir lib report.tcl]
 source [file join $flow_dir lib scan.tcl]
+source [file join $flow_dir lib ports.tcl]
 load_stage 8_stitch
+
+# sign-off asks for a buffer at every port; synthesis leaves the memory read
+# data, the resets and some outputs without one
+set buffered [buffer_bare_ports $port_buffer]
+puts "port buffers: $buffered"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -66,3 +66,38 @@ proc write_worst_paths {file count} {
   }
   close $out
 }
+
+# the buffers and inverters behind a port: count, levels and the largest fanout
+proc buffer_tree {port} {
+  set nets [list [[ord::get_db_block] findNet $port]]
+  set buffers 0
+  set levels 0
+  set fanout 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          incr buffers
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set fanout [expr {max($fanout, $loads)}]
+    }
+    if {[llength $next]} {
+      incr levels
+    }
+    set nets $next
+  }
+  return [dict create buffers $buffers levels $levels fanout $fanout]
+}

@@ -256,7 +256,8 @@ proc connect_scan_out {name flop buffer_master} {
   }
   set net [odb::dbNet_create $block $name]
   $bterm connect $net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "${name}_buffer"]
+  # no brackets in the name, which a SPEF reader takes for a bus index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "[string map {[ _ ] {}} $name]_buffer"]
   lassign [$flop getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

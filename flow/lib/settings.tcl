@@ -7,17 +7,22 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 
-# cells at the slow corner: RVT and LVT; SLVT, allowed up to 32% of cells, is
-# not needed so far
+# cells: RVT and LVT; SLVT, allowed up to 32% of cells, is not needed so far
 set vt_flavours {R L}
-set corner_libs {}
-foreach flavour $vt_flavours {
-  set vt ${flavour}VT
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend corner_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_*.lib.gz]
+
+# cell libraries of one corner (SS, TT or FF), with the releases that sign-off reads
+proc cell_libraries {corner} {
+  set libs {}
+  foreach flavour $::vt_flavours {
+    set vt ${flavour}VT
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
+    }
+    lappend libs $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  lappend corner_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  return $libs
 }
+set corner_libs [cell_libraries SS]
 set macro_masters {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeram7_256x256}
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -38,15 +43,19 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+
+# the memories have a typical view only, which serves every corner
+proc macro_libraries {} {
+  set libs {}
+  foreach master $::macro_masters {
+    lappend libs $::platform/lib/NLDM/$master.lib
+  }
+  return [concat $libs [extra_libraries]]
+}
 
 proc read_libraries {} {
-  foreach lib $::corner_libs {
-    read_liberty $lib
-  }
-  foreach master $::macro_masters {
-    read_liberty $::platform/lib/NLDM/$master.lib
-  }
-  foreach lib [extra_libraries] {
+  foreach lib [concat $::corner_libs [macro_libraries]] {
     read_liberty $lib
   }
 }
@@ -83,8 +92,12 @@ proc setup_timing {} {
   read_sdc $::env(SDC)
   source $::platform/setRC.tcl
   set_dont_use $::dont_use
+  source_hooks
+}
+
+proc source_hooks {} {
   if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
-    source $::env(PNR_HOOKS)
+    uplevel #0 [list source $::env(PNR_HOOKS)]
   }
 }
 

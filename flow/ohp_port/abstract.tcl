@@ -1,10 +1,12 @@
-# Port partition: abstract and timing view for the top
+# Port partition: abstract for the top, and the constraints of its timing views
 
 source [file join [file dirname [info script]] setup.tcl]
 read_libraries
-read_db [stage_file 9_place odb]
+read_db [stage_file final odb]
+write_abstract_lef -bloat_occupied_layers [file join $build ohp_port.lef]
 
-# the view counts no driving cell into its arcs, so the constraints go in without one
+# A view would count the driving cell into its arcs, and the top drives the
+# pins itself, so the view's constraints go without one.
 set in [open $::env(SDC)]
 set kept {}
 foreach line [split [read $in] \n] {
@@ -13,13 +15,6 @@ foreach line [split [read $in] \n] {
   }
 }
 close $in
-set view_sdc [file join $build abstract.sdc]
-set out [open $view_sdc w]
-puts $out [join $kept \n]
+set out [open [file join $build ohp_port.sdc] w]
+puts -nonewline $out [join $kept \n]
 close $out
-
-read_sdc $view_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name ohp_port_ss [file join $build ohp_port_ss.lib]
-write_abstract_lef -bloat_occupied_layers [file join $build ohp_port.lef]

@@ -27,3 +27,17 @@ set scan_enable_port scan_en
 
 set place_density 0.70
 set route_adjustment 0.25
+
+# clock trees: skew held well inside the 100 ps of a domain, for routing and derates
+set clock_max_skew 50
+
+# slew limits keep 15% in hand for the wires that routing adds
+set slew_margin 15
+
+# repair margins after the tree; hold keeps a few ps for the top's flat timing
+set setup_margin 5
+set hold_margin 5
+
+# Memory outputs must hold 80 ps after the clock at FF and arrive 600 ps
+# before the next at SS, a window that only buffers fit into.
+set narrow_hold_ports {skc_ce skc_we skc_addr* skc_wdata* src_ce src_we src_addr* src_wdata* bwt_wen bwt_waddr* bwt_wdata* bwt_ren bwt_raddr*}

@@ -1,0 +1,127 @@
+# Flat timing across the hierarchy: both levels' routed netlists and parasitics, one mode and corner a session
+#
+# usage: make check-flat-timing, or the router on this script with
+#        MODE=func CORNER=ss [TOP_NETLIST=... TOP_SPEF=... BLOCK_NETLIST=... BLOCK_SPEF=...]
+# Setup is judged at ss, hold at ss and ff. TOP_SPEF=none leaves the top's
+# wires ideal, which only tries the script out and always fails.
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set ::env(LEVEL) redshank_ohp
+if {![info exists ::env(BUILD_DIR)]} {
+  set ::env(BUILD_DIR) build/redshank_ohp
+}
+source [file join [file dirname [info script]] .. flow redshank_ohp setup.tcl]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set label "flat timing $mode $corner"
+set top_netlist [setting TOP_NETLIST build/redshank_ohp/final.v]
+set top_spef [setting TOP_SPEF build/redshank_ohp/final.spef]
+set block_netlist [setting BLOCK_NETLIST build/ohp_port/final.v]
+set block_spef [setting BLOCK_SPEF build/ohp_port/ohp_port_$corner.spef]
+
+if {![file exists $top_netlist] || ($top_spef ne "none" && ![file exists $top_spef])} {
+  puts "FAIL $label: not run: no routed top ($top_netlist, $top_spef)"
+  exit 1
+}
+foreach file [list $block_netlist $block_spef] {
+  if {![file exists $file]} {
+    puts "FAIL $label: not run: no $file"
+    exit 1
+  }
+}
+
+# Design: the kit's cells and the memories, with the partition as its netlist
+# in place of its timing view
+unset -nocomplain ::env(BLOCK_LIBS)
+
+foreach lib [concat [cell_libraries [string toupper $corner]] [macro_libraries]] {
+  read_liberty $lib
+}
+read_verilog $block_netlist
+read_verilog $top_netlist
+link_design redshank_ohp
+
+set ::clock_tree_built 1
+read_sdc constraints/redshank_ohp.$mode.sdc
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+
+# Parasitics: the top's own, then one copy of the partition's for each instance
+
+if {$top_spef ne "none"} {
+  read_spef $top_spef
+}
+set copies 0
+foreach inst [get_cells -filter "ref_name == ohp_port"] {
+  read_spef -path [get_full_name $inst] $block_spef
+  incr copies
+}
+
+# every driver annotated, or the figures rest on ideal wires somewhere
+with_output_to_variable annotation {report_parasitic_annotation}
+puts $annotation
+set unannotated 0
+set partial 0
+regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated
+regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial
+
+# Slack
+
+proc worst {side} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq {}} {
+    return {}
+  }
+  return [list [expr {[sta::time_ui_sta [get_property $path slack]] * 1e9}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set reports [file join [setting OUT_DIR build/checks] flat_timing]
+file mkdir $reports
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_hold.rpt
+check_setup -verbose > $reports/${mode}_${corner}_check_setup.rpt
+
+set sides [expr {$corner eq "ss" ? {max min} : {min}}]
+set names {max setup min hold}
+set failed {}
+set figures {}
+foreach side {max min} {
+  set found [worst $side]
+  if {$found eq {}} {
+    lappend figures "[dict get $names $side] no path"
+    if {$side in $sides} {
+      lappend failed "no [dict get $names $side] path"
+    }
+    continue
+  }
+  lassign $found slack from to
+  lappend figures [format "%s %.3f ns" [dict get $names $side] $slack]
+  if {$side in $sides && $slack < 0} {
+    lappend failed [format "%s %.3f ns from %s to %s" [dict get $names $side] $slack $from $to]
+  }
+}
+if {$unannotated || $partial} {
+  lappend failed "$unannotated drivers without parasitics and $partial partly without"
+}
+if {$top_spef eq "none"} {
+  lappend failed "the top's wires are not annotated, so these figures are no result"
+}
+
+set text "[join $figures {, }] with $copies partitions flat"
+if {[llength $failed]} {
+  puts "FAIL $label: $text ([join $failed {; }])"
+  exit 1
+}
+puts "PASS $label: $text"
+exit 0
