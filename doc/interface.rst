@@ -92,6 +92,7 @@ Latency
 A word sampled on an input stream at rising edge ``n`` of its clock is driven on
 the output stream of the same direction after edge ``n+9``, for every word,
 valid or not. The latency is 9 cycles in both directions and never varies.
+Idle words (``valid`` 0) come out unchanged in every field.
 
 Ingress processing
 ------------------
@@ -220,7 +221,7 @@ For level ``L`` with received STAT ``s``, BDI ``b``, BEI ``e`` and BIP-8 byte
 - The far-end errored-block flag is ``monitor[L]`` with ``e`` from 1 to 8.
 
 Row 1 stores the counts and far-end flags of levels 4 to 6 in ``bei_row1`` and
-``febe_row1``. Row 2 then makes, for a channel below 80, one backward-table
+``febe_row1``, which keep their values until the next row 1. Row 2 then makes, for a channel below 80, one backward-table
 write and one PM event record:
 
 - Backward-table word at address ``chan``: BEI of level ``L`` (the error count)
@@ -396,7 +397,8 @@ Port window
 ~~~~~~~~~~~
 
 Offsets within the port's 4K window. A memory word is read or written as
-32-bit lanes. Reading lane 0 of any memory word fetches the whole word into
+32-bit lanes. The top has one read latch and one write stage, shared by all
+ports and memories. Register bits outside the listed fields read 0. Reading lane 0 of any memory word fetches the whole word into
 the top's read latch and returns its lane 0. Reading lanes 1 to 3 returns that
 lane of the latch, whatever word the address names. Writes to lanes below the
 top lane of a word go to the top's write stage, and a write to the top lane

@@ -1,0 +1,2036 @@
+// Self-checking top-level testbench of Redshank-OHP
+`timescale 1ns / 1ps
+
+module redshank_ohp_tb;
+  import ohp_ref_pkg::*;
+  import ohp_bench_pkg::*;
+
+  // Clocks and resets
+
+  logic rx_clk [8];
+  logic tx_clk [8];
+  logic reg_clk;
+  logic scan_clk;
+  logic rx_rst_n [8];
+  logic tx_rst_n [8];
+  logic reg_rst_n;
+  realtime rx_high [8];
+  realtime rx_low [8];
+  realtime tx_high [8];
+  realtime tx_low [8];
+  realtime period_ns;
+  bit clocks_go = 0;
+  bit rx_clocked [8];
+  bit tx_clocked [8];
+  logic [15:0] ready_mask;
+
+  // Streams, management port and test pins
+
+  logic [146:0] igi_bits [8];
+  wire  [146:0] igo_bits [8];
+  logic [146:0] egi_bits [8];
+  wire  [146:0] ego_bits [8];
+  logic [33:0]  scan_in;
+  wire  [33:0]  scan_out;
+  logic         test_mode;
+  logic         scan_en;
+  logic         mgmt_req;
+  logic         mgmt_wr;
+  logic [15:0]  mgmt_addr;
+  logic [31:0]  mgmt_wdata;
+  logic         mgmt_tick;
+  wire          mgmt_ack;
+  wire  [31:0]  mgmt_rdata;
+  wire          mgmt_irq;
+
+  // Bench state
+
+  ohp_rng rng;
+  ohp_bwd_table bwd [8];
+  ohp_pm_model pm;
+  ohp_rx_check rxc [8];
+  ohp_tx_check txc [8];
+  ohp_driver rxd [8];
+  ohp_driver txd [8];
+  ohp_channel_stream rx_filler [8];
+  ohp_channel_stream tx_filler [8];
+  bit running = 0;
+  int seed;
+
+  realtime acc_req;
+  realtime acc_ack;
+  bit acc_done;
+  bit host_abort = 0;
+  bit mgmt_checking = 0;
+  logic req_prev;
+  logic ack_prev;
+  int reg_low_cycles;
+  bit irq_masked_off = 0;
+  realtime reg_release_time;
+  logic [31:0] stage [3];
+  bit stage_known [3];
+  realtime alarm_clear_lo [8][16];
+  realtime alarm_clear_hi [8][16];
+  int checks;
+
+  // Reset-test bookkeeping
+
+  bit cut_done;
+  logic [31:0] cut_data;
+  logic [31:0] cut_expected;
+  bit ambiguous [128];
+  logic [127:0] alternative_sink [128];
+  logic [63:0] alternative_source [128];
+  realtime reg_edge_time;
+
+  // Clocks, with a phase of their own each
+
+  initial begin
+    reg_clk = 0;
+    wait (clocks_go);
+    #0.29;
+    forever begin
+      #2.0 reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+    wait (clocks_go);
+    forever begin
+      #5.0 scan_clk = ~scan_clk;
+    end
+  end
+
+  // A run stops the clocks of the ports that it leaves idle, after the
+  // start-up reset: simulation time goes mostly into clock edges.
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    initial begin
+      rx_clk[p] = 0;
+      wait (clocks_go);
+      #(0.013 + 0.111 * p);
+      forever begin
+        rx_clk[p] = 1;
+        #(rx_high[p]);
+        rx_clk[p] = 0;
+        #(rx_low[p]);
+        if (!rx_clocked[p]) wait (rx_clocked[p]);
+      end
+    end
+
+    initial begin
+      tx_clk[p] = 0;
+      wait (clocks_go);
+      #(0.057 + 0.003 * p);
+      forever begin
+        tx_clk[p] = 1;
+        #(tx_high[p]);
+        tx_clk[p] = 0;
+        #(tx_low[p]);
+        if (!tx_clocked[p]) wait (tx_clocked[p]);
+      end
+    end
+
+    // drive the next word and check the output of this edge
+    always @(posedge rx_clk[p]) begin
+      if (running) begin
+        rxc[p].clock_edge(ohp_word_t'(igi_bits[p]), ohp_word_t'(igo_bits[p]), $realtime);
+        igi_bits[p] <= rxd[p].next($realtime + rx_high[p] + rx_low[p]);
+      end
+    end
+
+    always @(posedge tx_clk[p]) begin
+      if (running) begin
+        txc[p].clock_edge(ohp_word_t'(egi_bits[p]), ohp_word_t'(ego_bits[p]), $realtime);
+        egi_bits[p] <= txd[p].next($realtime + tx_high[p] + tx_low[p]);
+      end
+    end
+  end
+
+  // Management port protocol
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b0) reg_low_cycles++;
+    else reg_low_cycles = 0;
+    if (mgmt_checking) begin
+      if (mgmt_ack !== 1'b0 && mgmt_ack !== 1'b1) fail("mgmt_ack unknown");
+      if (mgmt_irq !== 1'b0 && mgmt_irq !== 1'b1) fail("mgmt_irq unknown");
+      if (mgmt_ack === 1'b1 && req_prev !== 1'b1) fail("mgmt_ack without a request");
+      if (mgmt_ack === 1'b1 && ack_prev === 1'b1) fail("mgmt_ack high for two cycles");
+      if (reg_low_cycles >= 3 && mgmt_ack !== 1'b0) fail("mgmt_ack during reg_clk reset");
+    end
+    req_prev = mgmt_req;
+    ack_prev = mgmt_ack;
+  end
+
+  function automatic logic [15:0] port_addr(int port, int offset);
+    return 16'h8000 + 16'(port) * 16'h1000 + 16'(offset);
+  endfunction
+
+  task automatic mgmt_access(input bit wr, input logic [15:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+    int waited;
+    @(posedge reg_clk);
+    mgmt_req <= 1'b1;
+    mgmt_wr <= wr;
+    mgmt_addr <= addr;
+    mgmt_wdata <= wdata;
+    acc_req = $realtime;
+    acc_done = 0;
+    rdata = '0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (host_abort) break;
+      if (mgmt_ack === 1'b1) begin
+        acc_done = 1;
+        rdata = mgmt_rdata;
+        break;
+      end
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("management access %s %04h not answered", wr ? "write" : "read", addr));
+        break;
+      end
+    end
+    acc_ack = $realtime;
+    mgmt_req <= 1'b0;
+    mgmt_wr <= 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    mgmt_access(0, addr, '0, data);
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    mgmt_access(1, addr, data, unused);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    checks++;
+    if (data !== expected) fail($sformatf("%s: read %04h gave %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  task automatic status_clear();
+    reg_write(16'h0001, 32'h0000_0001);
+  endtask
+
+  task automatic wait_ready(input logic [15:0] mask);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    forever begin
+      reg_read(16'h0001, data);
+      if ((data[23:8] & mask) == mask) break;
+      tries++;
+      if (tries > 300) begin
+        fail($sformatf("domains not ready: STATUS %08h", data));
+        break;
+      end
+    end
+  endtask
+
+  // Configuration through the write stage
+
+  task automatic stage_lane(input int port, input int offset, input int lane, input logic [31:0] value);
+    if (stage_known[lane] && stage[lane] == value) return;
+    reg_write(port_addr(port, offset + lane), value);
+    stage[lane] = value;
+    stage_known[lane] = 1;
+  endtask
+
+  task automatic sink_config_write(input int port, input int chan, input logic [127:0] cfg);
+    logic [31:0] unused;
+    for (int lane = 0; lane < 3; lane++) stage_lane(port, 8 * chan, lane, cfg[32 * lane +: 32]);
+    rxc[port].begin_config(chan, cfg, $realtime);
+    mgmt_access(1, port_addr(port, 8 * chan + 3), cfg[127:96], unused);
+    rxc[port].end_config(acc_ack);
+  endtask
+
+  task automatic source_config_write(input int port, input int chan, input logic [63:0] cfg);
+    logic [31:0] unused;
+    stage_lane(port, 16'h400 + 4 * chan, 0, cfg[31:0]);
+    txc[port].begin_config(chan, cfg, $realtime);
+    mgmt_access(1, port_addr(port, 16'h400 + 4 * chan + 1), cfg[63:32], unused);
+    txc[port].end_config(acc_ack);
+  endtask
+
+  function automatic logic [127:0] sink_cfg(logic [6:0] monitor, logic [6:0] terminate, logic [6:0] tim,
+                                            logic [6:0] action, logic [1:0] force_code, logic [31:0] top);
+    logic [127:0] cfg;
+    cfg = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      cfg[4 * level] = monitor[level];
+      cfg[4 * level + 1] = terminate[level] && level != 0;
+      cfg[4 * level + 2] = tim[level];
+      cfg[4 * level + 3] = action[level];
+    end
+    cfg[29:28] = force_code;
+    cfg[31:30] = top[1:0];
+    cfg[63:32] = 32'h5A3C_0F96;
+    cfg[95:64] = 32'hC3A5_9617;
+    cfg[127:96] = top;
+    return cfg;
+  endfunction
+
+  function automatic logic [63:0] source_cfg(logic [6:0] insert, logic [20:0] stat, logic [5:0] top);
+    logic [63:0] cfg;
+    cfg = '0;
+    cfg[6:0] = insert;
+    cfg[27:7] = stat;
+    cfg[63:58] = top;
+    return cfg;
+  endfunction
+
+  // Register read-back against the model
+
+  task automatic read_wide(input int port, input int offset, input int lanes, output logic [127:0] value,
+                           output realtime lo, output realtime hi);
+    logic [31:0] data;
+    value = '0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      reg_read(port_addr(port, offset + lane), data);
+      value[32 * lane +: 32] = data;
+      if (lane == 0) begin
+        lo = acc_req;
+        hi = acc_ack;
+      end
+    end
+  endtask
+
+  task automatic check_sink_config(input int port, input int chan);
+    logic [127:0] value;
+    realtime lo;
+    realtime hi;
+    read_wide(port, 8 * chan, 4, value, lo, hi);
+    checks++;
+    if (value !== rxc[port].config_of(chan))
+      fail($sformatf("port %0d sink configuration of chan %0d: read %032h, expected %032h", port, chan, value,
+                     rxc[port].config_of(chan)));
+  endtask
+
+  // lane 0 of a configuration word
+  task automatic check_sink_lane0(input int port, input int chan);
+    logic [31:0] data;
+    reg_read(port_addr(port, 8 * chan), data);
+    checks++;
+    if (data !== rxc[port].config_of(chan)[31:0])
+      fail($sformatf("port %0d sink configuration of chan %0d lane 0: read %08h, expected %08h", port, chan, data,
+                     rxc[port].config_of(chan)[31:0]));
+  endtask
+
+  task automatic check_sink_state(input int port, input int chan);
+    logic [127:0] value;
+    logic [127:0] words [$];
+    realtime lo;
+    realtime hi;
+    bit found;
+    read_wide(port, 8 * chan + 4, 4, value, lo, hi);
+    #30;
+    rxc[port].versions.candidates(chan, lo, hi, words);
+    found = 0;
+    foreach (words[i]) if (words[i] === value) found = 1;
+    checks++;
+    if (!found)
+      fail($sformatf("port %0d sink state of chan %0d: read %032h, expected %032h (%0d versions)", port, chan, value,
+                     words.size() > 0 ? words[words.size() - 1] : 128'h0, words.size()));
+  endtask
+
+  task automatic check_source_word(input int port, input int chan);
+    logic [127:0] value;
+    logic [127:0] words [$];
+    realtime lo;
+    realtime hi;
+    bit found;
+    read_wide(port, 16'h400 + 4 * chan, 2, value, lo, hi);
+    #30;
+    checks++;
+    if ((value[63:0] & SOURCE_CONFIG_MASK) !== txc[port].config_of(chan))
+      fail($sformatf("port %0d source configuration of chan %0d: read %016h, expected %016h", port, chan,
+                     value[63:0] & SOURCE_CONFIG_MASK, txc[port].config_of(chan)));
+    if (!txc[port].clones[0].written_back[chan]) return;
+    txc[port].state_candidates(chan, lo, hi, words);
+    found = 0;
+    foreach (words[i]) if ((words[i][63:0] & ~SOURCE_CONFIG_MASK) === (value[63:0] & ~SOURCE_CONFIG_MASK)) found = 1;
+    if (!found)
+      fail($sformatf("port %0d source state of chan %0d: read %016h, expected %016h", port, chan,
+                     value[63:0] & ~SOURCE_CONFIG_MASK,
+                     words.size() > 0 ? words[words.size() - 1][63:0] & ~SOURCE_CONFIG_MASK : 64'h0));
+  endtask
+
+  task automatic check_bwd_word(input int port, input int chan);
+    logic [127:0] value;
+    logic [63:0] words [$];
+    realtime lo;
+    realtime hi;
+    bit found;
+    read_wide(port, 16'h600 + 4 * chan, 2, value, lo, hi);
+    #30;
+    bwd[port].candidates(chan, lo - bwd_read_before_ns, hi + bwd_read_after_ns, words);
+    found = 0;
+    foreach (words[i]) if (words[i] === value[63:0]) found = 1;
+    checks++;
+    if (!found)
+      fail($sformatf("port %0d backward word of chan %0d: read %016h, expected %016h (%0d candidates)", port, chan,
+                     value[63:0], words.size() > 0 ? words[words.size() - 1] : 64'h0, words.size()));
+  endtask
+
+  // PM_CMD and the snapshot lanes in the mask
+  task automatic pm_read(input int port, input int chan, input logic [7:0] lanes);
+    logic [255:0] snapshot;
+    logic [255:0] mask;
+    logic [255:0] expected;
+    logic [31:0] data;
+    realtime lo;
+    realtime hi;
+    string history;
+    reg_write(16'h0030, {21'd0, 3'(port), 1'b0, 7'(chan)});
+    lo = acc_req;
+    hi = acc_ack;
+    snapshot = '0;
+    mask = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (!lanes[k]) continue;
+      reg_read(16'h0040 + 16'(k), data);
+      snapshot[32 * k +: 32] = data;
+      mask[32 * k +: 32] = '1;
+    end
+    checks++;
+    history = pm.describe(port, chan);
+    if (!pm.command(port, chan, lo, hi, snapshot, mask, expected)) begin
+      $display("  command %0.1f..%0.1f ns, before it: %s", lo, hi, history);
+      fail($sformatf("PM snapshot of port %0d chan %0d differs from the model", port, chan));
+      $display("  snapshot %064h", snapshot);
+      $display("  expected %064h", expected);
+      for (int k = 0; k < 8; k++)
+        if (lanes[k] && snapshot[32 * k +: 32] !== expected[32 * k +: 32])
+          $display("  lane %0d read %08h expected %08h", k, snapshot[32 * k +: 32], expected[32 * k +: 32]);
+    end
+  endtask
+
+  task automatic alarm_check(input int port);
+    logic [31:0] data;
+    logic [15:0] must;
+    logic [15:0] may;
+    reg_read(16'h0010 + 16'(port), data);
+    #30;
+    pm.alarm_range(port, acc_req, acc_ack, alarm_clear_lo[port], alarm_clear_hi[port], must, may);
+    checks++;
+    if ((data & ~32'h7F7F) != 0 || (must & ~data[15:0]) != 0 || (data[15:0] & ~(must | may)) != 0)
+      fail($sformatf("ALARM[%0d] read %08h, must have %04h, may have %04h", port, data, must, may));
+  endtask
+
+  task automatic alarm_clear(input int port, input logic [15:0] bits);
+    reg_write(16'h0010 + 16'(port), {16'd0, bits});
+    for (int b = 0; b < 16; b++) begin
+      if (!bits[b]) continue;
+      alarm_clear_lo[port][b] = acc_req;
+      alarm_clear_hi[port][b] = acc_ack;
+    end
+  endtask
+
+  task automatic counter_check(input int port, input int offset);
+    logic [31:0] data;
+    int low;
+    int high;
+    reg_read(port_addr(port, offset), data);
+    #30;
+    if (offset == 16'h800) rxc[port].pass_cells.range(acc_req, acc_ack, low, high);
+    else txc[port].pass_cells.range(acc_req, acc_ack, low, high);
+    checks++;
+    if (data > high || data < low)
+      fail($sformatf("port %0d counter %03h read %0d, expected %0d to %0d", port, offset, data, low, high));
+  endtask
+
+  task automatic counter_clear(input int port, input int offset);
+    reg_write(port_addr(port, offset), 32'h0);
+    if (offset == 16'h800) rxc[port].pass_cells.clear(acc_req, acc_ack);
+    else txc[port].pass_cells.clear(acc_req, acc_ack);
+  endtask
+
+  task automatic tick();
+    @(posedge reg_clk);
+    mgmt_tick <= 1'b1;
+    @(posedge reg_clk);
+    mgmt_tick <= 1'b0;
+    pm.tick($realtime);
+  endtask
+
+  task automatic irq_expect(input bit level, input string what);
+    repeat (6) @(posedge reg_clk);
+    checks++;
+    if (mgmt_irq !== level) fail($sformatf("mgmt_irq %b, expected %b (%s)", mgmt_irq, level, what));
+  endtask
+
+  // Resets of one domain alone
+
+  task automatic rx_reset_on(input int port);
+    rx_rst_n[port] = 1'b0;
+    rxc[port].resets.begin_reset($realtime);
+  endtask
+
+  // Idle slots around the release and the end of the clear, so that no
+  // cell straddles either; cells in between pass unchanged.
+  task automatic rx_reset_off(input int port);
+    realtime cycle;
+    realtime release_time;
+    cycle = rx_high[port] + rx_low[port];
+    release_time = $realtime + 16.0 * cycle;
+    rxd[port].idle_window($realtime, release_time + 16.0 * cycle);
+    rxd[port].idle_window(release_time + 104.0 * cycle, release_time + 160.0 * cycle);
+    #(16.0 * cycle);
+    rx_rst_n[port] = 1'b1;
+    rxc[port].resets.end_reset($realtime);
+  endtask
+
+  task automatic tx_reset_on(input int port);
+    tx_rst_n[port] = 1'b0;
+    txc[port].resets.begin_reset($realtime);
+  endtask
+
+  task automatic tx_reset_off(input int port);
+    realtime cycle;
+    realtime release_time;
+    cycle = tx_high[port] + tx_low[port];
+    release_time = $realtime + 16.0 * cycle;
+    txd[port].idle_window($realtime, release_time + 16.0 * cycle);
+    #(16.0 * cycle);
+    tx_rst_n[port] = 1'b1;
+    txc[port].resets.end_reset($realtime);
+  endtask
+
+  task automatic reg_reset_on();
+    host_abort = 1;
+    reg_rst_n = 1'b0;
+    pm.reset_start($realtime);
+    stage_known = '{0, 0, 0};
+    for (int p = 0; p < 8; p++)
+      for (int b = 0; b < 16; b++) begin
+        alarm_clear_lo[p][b] = $realtime;
+        alarm_clear_hi[p][b] = NEVER;
+      end
+  endtask
+
+  task automatic reg_reset_off();
+    reg_rst_n = 1'b1;
+    reg_release_time = $realtime;
+    pm.reset_end($realtime);
+    for (int p = 0; p < 8; p++)
+      for (int b = 0; b < 16; b++) alarm_clear_hi[p][b] = $realtime + pm_clear_ns;
+    host_abort = 0;
+  endtask
+
+  // Traffic set-up
+
+  function automatic ohp_channel_stream stream(int chan, int position, ohp_oh_policy policy, bit enabled);
+    ohp_channel_stream s;
+    s = new(chan, position, policy, rng);
+    s.enabled = enabled;
+    return s;
+  endfunction
+
+  function automatic ohp_oh_policy random_policy(int stat_pm, int bdi_pm, int bei_pm, int error_pm);
+    ohp_oh_policy policy;
+    policy = new(rng);
+    policy.stat_change_pm = stat_pm;
+    policy.bdi_change_pm = bdi_pm;
+    policy.bei_pm = bei_pm;
+    policy.bip_error_pm = error_pm;
+    return policy;
+  endfunction
+
+  // every port: its own filler channel above 79 in both directions
+  task automatic default_traffic();
+    for (int p = 0; p < 8; p++) begin
+      rx_filler[p] = stream(80 + 6 * p, rng.below(956), null, 1);
+      tx_filler[p] = stream(81 + 6 * p, rng.below(956), null, 1);
+      rxd[p].filler = rx_filler[p];
+      txd[p].filler = tx_filler[p];
+      rxd[p].pattern.delete();
+      txd[p].pattern.delete();
+      rxd[p].pattern.push_back(rx_filler[p]);
+      txd[p].pattern.push_back(tx_filler[p]);
+    end
+  endtask
+
+  function automatic void throughput_window(realtime from_ns, realtime to_ns);
+    for (int p = 0; p < 8; p++) begin
+      rxc[p].count_from = from_ns;
+      rxc[p].count_to = to_ns;
+      txc[p].count_from = from_ns;
+      txc[p].count_to = to_ns;
+    end
+  endfunction
+
+  // keep only these ports' rx and tx domains clocked
+  task automatic clock_ports(input logic [7:0] rx_ports, input logic [7:0] tx_ports);
+    for (int p = 0; p < 8; p++) begin
+      rx_clocked[p] = rx_ports[p];
+      tx_clocked[p] = tx_ports[p];
+    end
+    ready_mask = {tx_ports, rx_ports};
+  endtask
+
+  task automatic group(input string name);
+    string padded;
+    padded = name;
+    while (padded.len() < 28) padded = {padded, " "};
+    $display("CHECK %s %5d checks, %0d errors so far, at %0.1f ns", padded, checks, error_count, $realtime);
+    checks = 0;
+  endtask
+
+  // All domains out of reset together, then ready
+  task automatic start_up();
+    for (int p = 0; p < 8; p++) begin
+      rx_rst_n[p] = 1'b0;
+      tx_rst_n[p] = 1'b0;
+      rxc[p].resets.begin_reset(0.0);
+      txc[p].resets.begin_reset(0.0);
+    end
+    reg_rst_n = 1'b0;
+    pm.reset_start(0.0);
+    running = 1;
+    clocks_go = 1;
+    #24;
+    for (int p = 0; p < 8; p++) begin
+      rxd[p].idle_window(0.0, 60.0);
+      txd[p].idle_window(0.0, 60.0);
+    end
+    #16;
+    for (int p = 0; p < 8; p++) begin
+      rx_rst_n[p] = 1'b1;
+      tx_rst_n[p] = 1'b1;
+      rxc[p].resets.end_reset($realtime);
+      txc[p].resets.end_reset($realtime);
+      rxd[p].idle_window($realtime + 104.0, $realtime + 160.0);
+    end
+    reg_rst_n = 1'b1;
+    pm.reset_end($realtime);
+    for (int p = 0; p < 8; p++)
+      for (int b = 0; b < 16; b++) begin
+        alarm_clear_lo[p][b] = 0.0;
+        alarm_clear_hi[p][b] = $realtime + pm_clear_ns;
+      end
+    repeat (3) @(posedge reg_clk);
+    mgmt_checking = 1;
+    #170;
+    wait_ready(ready_mask);
+    status_clear();
+    group("start-up");
+  endtask
+  // Design under test
+
+  redshank_ohp dut (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .mgmt_req  (mgmt_req),
+    .mgmt_wr   (mgmt_wr),
+    .mgmt_addr (mgmt_addr),
+    .mgmt_wdata(mgmt_wdata),
+    .mgmt_tick (mgmt_tick),
+    .mgmt_ack  (mgmt_ack),
+    .mgmt_rdata(mgmt_rdata),
+    .mgmt_irq  (mgmt_irq),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in_0( scan_in[0]),
+    .scan_in_1( scan_in[1]),
+    .scan_in_2( scan_in[2]),
+    .scan_in_3( scan_in[3]),
+    .scan_in_4( scan_in[4]),
+    .scan_in_5( scan_in[5]),
+    .scan_in_6( scan_in[6]),
+    .scan_in_7( scan_in[7]),
+    .scan_in_8( scan_in[8]),
+    .scan_in_9( scan_in[9]),
+    .scan_in_10(scan_in[10]),
+    .scan_in_11(scan_in[11]),
+    .scan_in_12(scan_in[12]),
+    .scan_in_13(scan_in[13]),
+    .scan_in_14(scan_in[14]),
+    .scan_in_15(scan_in[15]),
+    .scan_in_16(scan_in[16]),
+    .scan_in_17(scan_in[17]),
+    .scan_in_18(scan_in[18]),
+    .scan_in_19(scan_in[19]),
+    .scan_in_20(scan_in[20]),
+    .scan_in_21(scan_in[21]),
+    .scan_in_22(scan_in[22]),
+    .scan_in_23(scan_in[23]),
+    .scan_in_24(scan_in[24]),
+    .scan_in_25(scan_in[25]),
+    .scan_in_26(scan_in[26]),
+    .scan_in_27(scan_in[27]),
+    .scan_in_28(scan_in[28]),
+    .scan_in_29(scan_in[29]),
+    .scan_in_30(scan_in[30]),
+    .scan_in_31(scan_in[31]),
+    .scan_in_32(scan_in[32]),
+    .scan_in_33(scan_in[33]),
+    .scan_out_0( scan_out[0]),
+    .scan_out_1( scan_out[1]),
+    .scan_out_2( scan_out[2]),
+    .scan_out_3( scan_out[3]),
+    .scan_out_4( scan_out[4]),
+    .scan_out_5( scan_out[5]),
+    .scan_out_6( scan_out[6]),
+    .scan_out_7( scan_out[7]),
+    .scan_out_8( scan_out[8]),
+    .scan_out_9( scan_out[9]),
+    .scan_out_10(scan_out[10]),
+    .scan_out_11(scan_out[11]),
+    .scan_out_12(scan_out[12]),
+    .scan_out_13(scan_out[13]),
+    .scan_out_14(scan_out[14]),
+    .scan_out_15(scan_out[15]),
+    .scan_out_16(scan_out[16]),
+    .scan_out_17(scan_out[17]),
+    .scan_out_18(scan_out[18]),
+    .scan_out_19(scan_out[19]),
+    .scan_out_20(scan_out[20]),
+    .scan_out_21(scan_out[21]),
+    .scan_out_22(scan_out[22]),
+    .scan_out_23(scan_out[23]),
+    .scan_out_24(scan_out[24]),
+    .scan_out_25(scan_out[25]),
+    .scan_out_26(scan_out[26]),
+    .scan_out_27(scan_out[27]),
+    .scan_out_28(scan_out[28]),
+    .scan_out_29(scan_out[29]),
+    .scan_out_30(scan_out[30]),
+    .scan_out_31(scan_out[31]),
+    .scan_out_32(scan_out[32]),
+    .scan_out_33(scan_out[33]),
+    .rx_clk_0   (rx_clk[0]),
+    .rx_rst_n_0 (rx_rst_n[0]),
+    .tx_clk_0   (tx_clk[0]),
+    .tx_rst_n_0 (tx_rst_n[0]),
+    .igi0_valid(igi_bits[0][146]),
+    .igi0_soc  (igi_bits[0][145]),
+    .igi0_chan (igi_bits[0][144:138]),
+    .igi0_row  (igi_bits[0][137:136]),
+    .igi0_wpos (igi_bits[0][135:128]),
+    .igi0_data (igi_bits[0][127:0]),
+    .egi0_valid(egi_bits[0][146]),
+    .egi0_soc  (egi_bits[0][145]),
+    .egi0_chan (egi_bits[0][144:138]),
+    .egi0_row  (egi_bits[0][137:136]),
+    .egi0_wpos (egi_bits[0][135:128]),
+    .egi0_data (egi_bits[0][127:0]),
+    .igo0_valid(igo_bits[0][146]),
+    .igo0_soc  (igo_bits[0][145]),
+    .igo0_chan (igo_bits[0][144:138]),
+    .igo0_row  (igo_bits[0][137:136]),
+    .igo0_wpos (igo_bits[0][135:128]),
+    .igo0_data (igo_bits[0][127:0]),
+    .ego0_valid(ego_bits[0][146]),
+    .ego0_soc  (ego_bits[0][145]),
+    .ego0_chan (ego_bits[0][144:138]),
+    .ego0_row  (ego_bits[0][137:136]),
+    .ego0_wpos (ego_bits[0][135:128]),
+    .ego0_data (ego_bits[0][127:0]),
+    .rx_clk_1   (rx_clk[1]),
+    .rx_rst_n_1 (rx_rst_n[1]),
+    .tx_clk_1   (tx_clk[1]),
+    .tx_rst_n_1 (tx_rst_n[1]),
+    .igi1_valid(igi_bits[1][146]),
+    .igi1_soc  (igi_bits[1][145]),
+    .igi1_chan (igi_bits[1][144:138]),
+    .igi1_row  (igi_bits[1][137:136]),
+    .igi1_wpos (igi_bits[1][135:128]),
+    .igi1_data (igi_bits[1][127:0]),
+    .egi1_valid(egi_bits[1][146]),
+    .egi1_soc  (egi_bits[1][145]),
+    .egi1_chan (egi_bits[1][144:138]),
+    .egi1_row  (egi_bits[1][137:136]),
+    .egi1_wpos (egi_bits[1][135:128]),
+    .egi1_data (egi_bits[1][127:0]),
+    .igo1_valid(igo_bits[1][146]),
+    .igo1_soc  (igo_bits[1][145]),
+    .igo1_chan (igo_bits[1][144:138]),
+    .igo1_row  (igo_bits[1][137:136]),
+    .igo1_wpos (igo_bits[1][135:128]),
+    .igo1_data (igo_bits[1][127:0]),
+    .ego1_valid(ego_bits[1][146]),
+    .ego1_soc  (ego_bits[1][145]),
+    .ego1_chan (ego_bits[1][144:138]),
+    .ego1_row  (ego_bits[1][137:136]),
+    .ego1_wpos (ego_bits[1][135:128]),
+    .ego1_data (ego_bits[1][127:0]),
+    .rx_clk_2   (rx_clk[2]),
+    .rx_rst_n_2 (rx_rst_n[2]),
+    .tx_clk_2   (tx_clk[2]),
+    .tx_rst_n_2 (tx_rst_n[2]),
+    .igi2_valid(igi_bits[2][146]),
+    .igi2_soc  (igi_bits[2][145]),
+    .igi2_chan (igi_bits[2][144:138]),
+    .igi2_row  (igi_bits[2][137:136]),
+    .igi2_wpos (igi_bits[2][135:128]),
+    .igi2_data (igi_bits[2][127:0]),
+    .egi2_valid(egi_bits[2][146]),
+    .egi2_soc  (egi_bits[2][145]),
+    .egi2_chan (egi_bits[2][144:138]),
+    .egi2_row  (egi_bits[2][137:136]),
+    .egi2_wpos (egi_bits[2][135:128]),
+    .egi2_data (egi_bits[2][127:0]),
+    .igo2_valid(igo_bits[2][146]),
+    .igo2_soc  (igo_bits[2][145]),
+    .igo2_chan (igo_bits[2][144:138]),
+    .igo2_row  (igo_bits[2][137:136]),
+    .igo2_wpos (igo_bits[2][135:128]),
+    .igo2_data (igo_bits[2][127:0]),
+    .ego2_valid(ego_bits[2][146]),
+    .ego2_soc  (ego_bits[2][145]),
+    .ego2_chan (ego_bits[2][144:138]),
+    .ego2_row  (ego_bits[2][137:136]),
+    .ego2_wpos (ego_bits[2][135:128]),
+    .ego2_data (ego_bits[2][127:0]),
+    .rx_clk_3   (rx_clk[3]),
+    .rx_rst_n_3 (rx_rst_n[3]),
+    .tx_clk_3   (tx_clk[3]),
+    .tx_rst_n_3 (tx_rst_n[3]),
+    .igi3_valid(igi_bits[3][146]),
+    .igi3_soc  (igi_bits[3][145]),
+    .igi3_chan (igi_bits[3][144:138]),
+    .igi3_row  (igi_bits[3][137:136]),
+    .igi3_wpos (igi_bits[3][135:128]),
+    .igi3_data (igi_bits[3][127:0]),
+    .egi3_valid(egi_bits[3][146]),
+    .egi3_soc  (egi_bits[3][145]),
+    .egi3_chan (egi_bits[3][144:138]),
+    .egi3_row  (egi_bits[3][137:136]),
+    .egi3_wpos (egi_bits[3][135:128]),
+    .egi3_data (egi_bits[3][127:0]),
+    .igo3_valid(igo_bits[3][146]),
+    .igo3_soc  (igo_bits[3][145]),
+    .igo3_chan (igo_bits[3][144:138]),
+    .igo3_row  (igo_bits[3][137:136]),
+    .igo3_wpos (igo_bits[3][135:128]),
+    .igo3_data (igo_bits[3][127:0]),
+    .ego3_valid(ego_bits[3][146]),
+    .ego3_soc  (ego_bits[3][145]),
+    .ego3_chan (ego_bits[3][144:138]),
+    .ego3_row  (ego_bits[3][137:136]),
+    .ego3_wpos (ego_bits[3][135:128]),
+    .ego3_data (ego_bits[3][127:0]),
+    .rx_clk_4   (rx_clk[4]),
+    .rx_rst_n_4 (rx_rst_n[4]),
+    .tx_clk_4   (tx_clk[4]),
+    .tx_rst_n_4 (tx_rst_n[4]),
+    .igi4_valid(igi_bits[4][146]),
+    .igi4_soc  (igi_bits[4][145]),
+    .igi4_chan (igi_bits[4][144:138]),
+    .igi4_row  (igi_bits[4][137:136]),
+    .igi4_wpos (igi_bits[4][135:128]),
+    .igi4_data (igi_bits[4][127:0]),
+    .egi4_valid(egi_bits[4][146]),
+    .egi4_soc  (egi_bits[4][145]),
+    .egi4_chan (egi_bits[4][144:138]),
+    .egi4_row  (egi_bits[4][137:136]),
+    .egi4_wpos (egi_bits[4][135:128]),
+    .egi4_data (egi_bits[4][127:0]),
+    .igo4_valid(igo_bits[4][146]),
+    .igo4_soc  (igo_bits[4][145]),
+    .igo4_chan (igo_bits[4][144:138]),
+    .igo4_row  (igo_bits[4][137:136]),
+    .igo4_wpos (igo_bits[4][135:128]),
+    .igo4_data (igo_bits[4][127:0]),
+    .ego4_valid(ego_bits[4][146]),
+    .ego4_soc  (ego_bits[4][145]),
+    .ego4_chan (ego_bits[4][144:138]),
+    .ego4_row  (ego_bits[4][137:136]),
+    .ego4_wpos (ego_bits[4][135:128]),
+    .ego4_data (ego_bits[4][127:0]),
+    .rx_clk_5   (rx_clk[5]),
+    .rx_rst_n_5 (rx_rst_n[5]),
+    .tx_clk_5   (tx_clk[5]),
+    .tx_rst_n_5 (tx_rst_n[5]),
+    .igi5_valid(igi_bits[5][146]),
+    .igi5_soc  (igi_bits[5][145]),
+    .igi5_chan (igi_bits[5][144:138]),
+    .igi5_row  (igi_bits[5][137:136]),
+    .igi5_wpos (igi_bits[5][135:128]),
+    .igi5_data (igi_bits[5][127:0]),
+    .egi5_valid(egi_bits[5][146]),
+    .egi5_soc  (egi_bits[5][145]),
+    .egi5_chan (egi_bits[5][144:138]),
+    .egi5_row  (egi_bits[5][137:136]),
+    .egi5_wpos (egi_bits[5][135:128]),
+    .egi5_data (egi_bits[5][127:0]),
+    .igo5_valid(igo_bits[5][146]),
+    .igo5_soc  (igo_bits[5][145]),
+    .igo5_chan (igo_bits[5][144:138]),
+    .igo5_row  (igo_bits[5][137:136]),
+    .igo5_wpos (igo_bits[5][135:128]),
+    .igo5_data (igo_bits[5][127:0]),
+    .ego5_valid(ego_bits[5][146]),
+    .ego5_soc  (ego_bits[5][145]),
+    .ego5_chan (ego_bits[5][144:138]),
+    .ego5_row  (ego_bits[5][137:136]),
+    .ego5_wpos (ego_bits[5][135:128]),
+    .ego5_data (ego_bits[5][127:0]),
+    .rx_clk_6   (rx_clk[6]),
+    .rx_rst_n_6 (rx_rst_n[6]),
+    .tx_clk_6   (tx_clk[6]),
+    .tx_rst_n_6 (tx_rst_n[6]),
+    .igi6_valid(igi_bits[6][146]),
+    .igi6_soc  (igi_bits[6][145]),
+    .igi6_chan (igi_bits[6][144:138]),
+    .igi6_row  (igi_bits[6][137:136]),
+    .igi6_wpos (igi_bits[6][135:128]),
+    .igi6_data (igi_bits[6][127:0]),
+    .egi6_valid(egi_bits[6][146]),
+    .egi6_soc  (egi_bits[6][145]),
+    .egi6_chan (egi_bits[6][144:138]),
+    .egi6_row  (egi_bits[6][137:136]),
+    .egi6_wpos (egi_bits[6][135:128]),
+    .egi6_data (egi_bits[6][127:0]),
+    .igo6_valid(igo_bits[6][146]),
+    .igo6_soc  (igo_bits[6][145]),
+    .igo6_chan (igo_bits[6][144:138]),
+    .igo6_row  (igo_bits[6][137:136]),
+    .igo6_wpos (igo_bits[6][135:128]),
+    .igo6_data (igo_bits[6][127:0]),
+    .ego6_valid(ego_bits[6][146]),
+    .ego6_soc  (ego_bits[6][145]),
+    .ego6_chan (ego_bits[6][144:138]),
+    .ego6_row  (ego_bits[6][137:136]),
+    .ego6_wpos (ego_bits[6][135:128]),
+    .ego6_data (ego_bits[6][127:0]),
+    .rx_clk_7   (rx_clk[7]),
+    .rx_rst_n_7 (rx_rst_n[7]),
+    .tx_clk_7   (tx_clk[7]),
+    .tx_rst_n_7 (tx_rst_n[7]),
+    .igi7_valid(igi_bits[7][146]),
+    .igi7_soc  (igi_bits[7][145]),
+    .igi7_chan (igi_bits[7][144:138]),
+    .igi7_row  (igi_bits[7][137:136]),
+    .igi7_wpos (igi_bits[7][135:128]),
+    .igi7_data (igi_bits[7][127:0]),
+    .egi7_valid(egi_bits[7][146]),
+    .egi7_soc  (egi_bits[7][145]),
+    .egi7_chan (egi_bits[7][144:138]),
+    .egi7_row  (egi_bits[7][137:136]),
+    .egi7_wpos (egi_bits[7][135:128]),
+    .egi7_data (egi_bits[7][127:0]),
+    .igo7_valid(igo_bits[7][146]),
+    .igo7_soc  (igo_bits[7][145]),
+    .igo7_chan (igo_bits[7][144:138]),
+    .igo7_row  (igo_bits[7][137:136]),
+    .igo7_wpos (igo_bits[7][135:128]),
+    .igo7_data (igo_bits[7][127:0]),
+    .ego7_valid(ego_bits[7][146]),
+    .ego7_soc  (ego_bits[7][145]),
+    .ego7_chan (ego_bits[7][144:138]),
+    .ego7_row  (ego_bits[7][137:136]),
+    .ego7_wpos (ego_bits[7][135:128]),
+    .ego7_data (ego_bits[7][127:0])
+  );
+
+  // Test: workload
+
+  task automatic test_workload();
+    ohp_channel_stream rx_streams [$];
+    ohp_channel_stream tx_streams [$];
+    ohp_channel_stream rs;
+    ohp_channel_stream ts;
+    int chans [$];
+    int all_ports [$];
+    int all_chans [$];
+    logic [127:0] scfg;
+    logic [63:0] tcfg;
+    realtime window_start;
+    realtime window_ns;
+    real rate;
+    real least;
+    int ingress_latency;
+    int egress_latency;
+    int order [9];
+    logic [127:0] port_sink [8];
+    logic [63:0] port_source [8];
+    int first_chan [8];
+
+    default_traffic();
+    for (int p = 0; p < 8; p++) begin
+      if (p % 4 == 0) chans = '{10 + p};
+      else if (p % 4 == 2) chans = '{10 + p, 50 + p};
+      else chans = '{20 + p, 30 + p, 40 + p};
+      rxd[p].pattern.delete();
+      txd[p].pattern.delete();
+      rx_streams.delete();
+      tx_streams.delete();
+      foreach (chans[i]) begin
+        rs = stream(chans[i], rng.below(956), random_policy(30, 30, 150, 100), 0);
+        ts = stream(chans[i], rng.below(956), random_policy(30, 30, 150, 100), 0);
+        rx_streams.push_back(rs);
+        tx_streams.push_back(ts);
+        all_ports.push_back(p);
+        all_chans.push_back(chans[i]);
+      end
+      if (p % 4 == 0) begin
+        rxd[p].pattern.push_back(rx_streams[0]);
+        txd[p].pattern.push_back(tx_streams[0]);
+      end else if (p % 4 == 2) begin
+        for (int k = 0; k < 6; k++) begin
+          rxd[p].pattern.push_back(rx_streams[0]);
+          txd[p].pattern.push_back(tx_streams[0]);
+        end
+        rxd[p].pattern.push_back(rx_streams[1]);
+        txd[p].pattern.push_back(tx_streams[1]);
+        rxd[p].pattern.push_back(rx_filler[p]);
+        txd[p].pattern.push_back(tx_filler[p]);
+      end else begin
+        // back to back, with a gap of one, and interleaved with fillers
+        order = '{0, 0, 3, 1, 2, 1, 4, 2, 2};
+        foreach (order[k]) begin
+          if (order[k] < 3) begin
+            rxd[p].pattern.push_back(rx_streams[order[k]]);
+            txd[p].pattern.push_back(tx_streams[order[k]]);
+          end else begin
+            rxd[p].pattern.push_back(stream(100 + 3 * p + order[k], rng.below(956), null, 1));
+            txd[p].pattern.push_back(stream(101 + 3 * p + order[k], rng.below(956), null, 1));
+          end
+        end
+      end
+
+      // monitoring and insertion, one set per port
+      scfg = sink_cfg(7'h7F, (p % 3 == 1) ? 7'b0100010 : 7'h00, (p == 5) ? 7'b0001000 : 7'h00,
+                      (p % 2 == 0) ? 7'h7F : 7'h00, 2'd0, rng.next());
+      tcfg = source_cfg((p % 2 == 0) ? 7'h7F : 7'b1010101, 21'(rng.next()), 6'(rng.next()));
+      foreach (chans[i]) sink_config_write(p, chans[i], scfg);
+      foreach (chans[i]) source_config_write(p, chans[i], tcfg);
+      port_sink[p] = scfg;
+      port_source[p] = tcfg;
+      first_chan[p] = chans[0];
+      foreach (rx_streams[i]) rx_streams[i].enabled = 1;
+      foreach (tx_streams[i]) tx_streams[i].enabled = 1;
+    end
+    group("configuration");
+
+    // steady state, with register traffic inside the window
+    #200;
+    window_start = $realtime;
+    window_ns = 1600.0;
+    throughput_window(window_start, window_start + window_ns);
+    for (int p = 0; p < 8; p++) alarm_clear(p, 16'h7F7F);
+
+    // configuration changes in traffic: termination and insertion
+    for (int p = 0; p < 8; p++) begin
+      port_sink[p][27:4] = port_sink[p][27:4] ^ 24'h20_0202;
+      sink_config_write(p, first_chan[p], port_sink[p]);
+      port_source[p][27:7] = 21'(rng.next());
+      port_source[p][p % 7] = !port_source[p][p % 7];
+      source_config_write(p, first_chan[p], port_source[p]);
+    end
+    group("configuration in traffic");
+    for (int p = 0; p < 8; p++) begin
+      alarm_check(p);
+      counter_check(p, 16'h800);
+      counter_check(p, 16'hC00);
+    end
+    group("alarms and counters");
+    for (int i = 1; i < all_ports.size(); i += 7) pm_read(all_ports[i], all_chans[i], 8'hFF);
+    group("PM counts");
+    wait_until(window_start + window_ns + 20.0);
+
+    least = 1.0e9;
+    ingress_latency = rxc[0].latency;
+    egress_latency = txc[0].latency;
+    for (int p = 0; p < 8; p++) begin
+      rate = rxc[p].valid_words * 128.0 / window_ns;
+      if (rate < least) least = rate;
+      rate = txc[p].valid_words * 128.0 / window_ns;
+      if (rate < least) least = rate;
+      if (rxc[p].latency != ingress_latency || !rxc[p].measured) fail($sformatf("port %0d ingress latency differs", p));
+      if (txc[p].latency != egress_latency || !txc[p].measured) fail($sformatf("port %0d egress latency differs", p));
+    end
+    $display("FIGURE throughput_gbps %0.1f", least);
+    $display("FIGURE ingress_latency_cycles %0d", ingress_latency);
+    $display("FIGURE egress_latency_cycles %0d", egress_latency);
+    if (least < 128.0 * 0.99) fail($sformatf("least delivered rate %0.1f Gb/s, every slot was valid", least));
+  endtask
+
+  // Test: context loop with one channel in every slot
+
+  task automatic test_context_loop();
+    ohp_script_policy policy;
+    ohp_channel_stream rx_streams [4];
+    ohp_channel_stream tx_streams [4];
+    logic [2:0] faults [4];
+    logic [6:0] fault_levels [4];
+    logic [6:0] bdi_levels [4];
+    int order [4];
+    int chan [4];
+    logic [127:0] scfg [4];
+    realtime enable_time;
+    realtime target;
+    int p;
+
+    clock_ports(8'h0F, 8'h0F);
+    faults = '{3'b111, 3'b110, 3'b101, 3'b000};
+    fault_levels = '{7'b0100010, 7'b0010100, 7'b1000100, 7'b1001000};
+    bdi_levels = '{7'b1010101, 7'b0101010, 7'b1100110, 7'b0011001};
+    default_traffic();
+    for (p = 0; p < 4; p++) begin
+      chan[p] = 5 + 9 * p;
+      policy = new(rng);
+      policy.fault_levels = fault_levels[p];
+      policy.fault_stat = faults[p];
+      policy.bdi_levels = bdi_levels[p];
+      policy.bdi_end = 3;
+      policy.error_level = (2 * p + 1) % 7;
+      policy.error_from = 3;
+      policy.bei_pm = 300;
+      // row 1 of frame 0 first; frames start on cell word p + 5 and then p + 1
+      rx_streams[p] = stream(chan[p], 239 - 48 - p, policy, 0);
+      tx_streams[p] = stream(chan[p], 239 - 40 - 2 * p, random_policy(100, 100, 300, 0), 0);
+      rxd[p].pattern = '{rx_streams[p]};
+      txd[p].pattern = '{tx_streams[p]};
+      scfg[p] = sink_cfg(7'h7F, (p == 0) ? 7'b0001000 : (p == 3) ? 7'b0100000 : 7'h00,
+                         (p == 2) ? 7'b0000100 : 7'h00, (p % 2 == 1) ? 7'h7F : 7'h00,
+                         (p >= 2) ? 2'd1 : 2'd0, 32'h1000_0000 * p + 32'h0123_4567);
+      sink_config_write(p, chan[p], scfg[p]);
+      source_config_write(p, chan[p], source_cfg(7'h7F, 21'(rng.next()), 6'(p)));
+    end
+    group("configuration");
+    enable_time = $realtime;
+    for (p = 0; p < 4; p++) begin
+      rx_streams[p].enabled = 1;
+      tx_streams[p].enabled = 1;
+    end
+
+    // Configuration writes while the channel runs back to back, acknowledged
+    // 220, 120 or 20 ns before a frame start: termination on port 1, forced
+    // AIS off on port 3 and tim on port 0 before the second frame, forced AIS
+    // off on port 2 before the third.
+    order = '{1, 3, 0, 2};
+    foreach (order[i]) begin
+      p = order[i];
+      target = enable_time + 765.0 + p + 956.0 * (p == 2 ? 2 : 1) - (p == 1 ? 220.0 : p == 3 ? 120.0 : 20.0) - 80.0;
+      wait_until(target);
+      if (p >= 2) scfg[p][29:28] = 2'd0;
+      else if (p == 1) scfg[p][4 * 3 + 1] = 1'b1;
+      else scfg[p][4 * 4 + 2] = 1'b1;
+      sink_config_write(p, chan[p], scfg[p]);
+    end
+    group("configuration in traffic");
+
+    // state read back while the third frames run
+    wait_until(enable_time + 765.0 + 956.0 * 2 + 120.0);
+    for (p = 0; p < 4; p++) begin
+      check_sink_state(p, chan[p]);
+      check_bwd_word(p, chan[p]);
+      check_source_word(p, chan[p]);
+    end
+    wait_until(enable_time + 765.0 + 956.0 * 2 + 600.0);
+    for (p = 0; p < 4; p++) begin
+      rx_streams[p].enabled = 0;
+      tx_streams[p].enabled = 0;
+    end
+    group("state words in traffic");
+    #40;
+    for (p = 0; p < 4; p++) alarm_check(p);
+    for (p = 0; p < 4; p++) pm_read(p, chan[p], 8'hFF);
+    group("PM counts");
+    for (p = 0; p < 4; p++) check_sink_state(p, chan[p]);
+    check_sink_config(1, chan[1]);
+    group("state words at rest");
+  endtask
+
+  // Test: source-context writes swept over a 24-cycle window
+
+  task automatic test_source_write();
+    ohp_channel_stream rx_streams [4];
+    ohp_channel_stream tx_streams [8];
+    int chan [8];
+    int spacing [8];
+    logic [63:0] tcfg [8];
+    realtime cycle;
+    realtime edge_time;
+    realtime enable_time;
+    longint edge_cycles;
+    longint slot_number;
+    int found;
+    int position;
+    logic [63:0] write_data;
+    logic [31:0] unused;
+
+    clock_ports(8'h0F, 8'h0F);
+    default_traffic();
+    // egress: channel A in runs of consecutive slots, channel G every (p + 1)th slot
+    for (int p = 0; p < 4; p++) begin
+      chan[p] = 3 + 7 * p;
+      chan[p + 4] = 40 + 7 * p;
+      spacing[p] = 1;
+      spacing[p + 4] = p + 1;
+      rx_streams[p] = stream(chan[p], rng.below(956), random_policy(200, 200, 400, 300), 0);
+      tx_streams[p] = stream(chan[p], 956 - 30 - 8 * p, null, 0);
+      tx_streams[p + 4] = stream(chan[p + 4], rng.below(956), null, 0);
+      rxd[p].pattern = '{rx_streams[p]};
+      txd[p].pattern.delete();
+      for (int k = 0; k < p; k++) txd[p].pattern.push_back(tx_streams[p]);
+      txd[p].pattern.push_back(p == 0 ? tx_streams[p] : tx_streams[p + 4]);
+      txc[p].bip_levels = 7'h7F;
+      sink_config_write(p, chan[p], sink_cfg(7'h7F, 7'h00, 7'(1 << p), 7'h00, 2'd0, 32'h0));
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (i == 4) continue;
+      tcfg[i] = source_cfg(7'h7F, 21'(rng.next()), 6'(rng.next()));
+      source_config_write(i % 4, chan[i], tcfg[i]);
+    end
+    group("configuration");
+    enable_time = $realtime;
+    for (int p = 0; p < 4; p++) rx_streams[p].enabled = 1;
+    for (int i = 0; i < 8; i++) if (i != 4) tx_streams[i].enabled = 1;
+
+    // Sweep: the commit request goes out k cycles after a cell of the
+    // target channel starts, for k = 0 to 23.
+    cycle = tx_high[0] + tx_low[0];
+    #400;
+    for (int k = 0; k < 24; k++) begin
+      found = -1;
+      edge_time = 0.0;
+      for (int j = 12; j < 400 && found < 0; j++) begin
+        edge_time = reg_edge_after($realtime) + 4.0 * j;
+        for (int q = 0; q < 8 && found < 0; q++) begin
+          int i;
+          int p;
+          i = (k + q) % 8;
+          p = i % 4;
+          if (i == 4) continue;
+          // first tx edge at or after the request, counted from the last slot start
+          edge_cycles = longint'($ceil((edge_time - txd[p].slot_time) / cycle - 1.0e-3));
+          if ((edge_cycles - k) % 8 != 0) continue;
+          slot_number = txd[p].slot_position + (edge_cycles - k) / 8 + 1000 * txd[p].pattern.size();
+          position = slot_number % txd[p].pattern.size();
+          if (txd[p].pattern[position] != tx_streams[i]) continue;
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("no cell start %0d cycles before a reg_clk edge", k));
+        continue;
+      end
+      tcfg[found][27:7] = 21'(rng.next());
+      tcfg[found][63:58] = 6'(rng.next());
+      // state bits in the write data must be ignored
+      write_data = tcfg[found] | (64'h03FF_FFFF_F000_0000 & {rng.next(), rng.next()});
+      stage_lane(found % 4, 16'h400 + 4 * chan[found], 0, write_data[31:0]);
+      while (reg_edge_after($realtime) < edge_time - 0.5) @(posedge reg_clk);
+      txc[found % 4].begin_config(chan[found], write_data, $realtime);
+      mgmt_access(1, port_addr(found % 4, 16'h400 + 4 * chan[found] + 1), write_data[63:32], unused);
+      txc[found % 4].end_config(acc_ack);
+      if (acc_req < edge_time - 0.5 || acc_req > edge_time + 0.5)
+        fail($sformatf("sweep request at %0.3f ns, planned %0.3f ns", acc_req, edge_time));
+    end
+    group("source writes");
+
+    for (int i = 0; i < 8; i++) if (i != 4) check_source_word(i % 4, chan[i]);
+    wait_until(enable_time + 2700.0);
+    for (int i = 0; i < 8; i++) if (i != 4) tx_streams[i].enabled = 0;
+    #40;
+    for (int i = 0; i < 8; i++) if (i != 4) check_source_word(i % 4, chan[i]);
+    if (txc[0].bip_checked == 0) fail("no BIP-8 checked on the egress output of port 0");
+    $display("egress BIP-8 bytes checked on port 0: %0d", txc[0].bip_checked);
+    group("read-back");
+  endtask
+
+  // Test: backward-table collisions with rx and tx about 700 ppm apart
+
+  task automatic test_backward_collision();
+    ohp_channel_stream rx_streams [4];
+    ohp_channel_stream tx_streams [4];
+    ohp_oh_policy policy;
+    int chan [4];
+    realtime enable_time;
+    realtime next_row2;
+    realtime soonest;
+    int target_port;
+    int offset;
+    bit rx_reset_done;
+
+    clock_ports(8'h0F, 8'h0F);
+    rx_reset_done = 0;
+    default_traffic();
+    for (int p = 0; p < 4; p++) begin
+      chan[p] = 11 + 8 * p;
+      policy = random_policy(300, 300, 500, 700);
+      policy.multi_bit = 1;
+      rx_streams[p] = stream(chan[p], 956 - 48 - p, policy, 0);
+      tx_streams[p] = stream(chan[p], 956 - 48 - 4 * p, null, 0);
+      // odd ports carry the ingress at half rate, so egress reads each word twice
+      if (p % 2 == 1) rxd[p].pattern = '{rx_streams[p], rx_filler[p]};
+      else rxd[p].pattern = '{rx_streams[p]};
+      txd[p].pattern = '{tx_streams[p]};
+      sink_config_write(p, chan[p], sink_cfg(7'h7F, 7'h00, 7'(p * 13), 7'h00, 2'd0, 32'h0));
+      source_config_write(p, chan[p], source_cfg(7'h7F, 21'(rng.next()), 6'(rng.next())));
+    end
+    group("configuration");
+    enable_time = $realtime;
+    for (int p = 0; p < 4; p++) begin
+      rx_streams[p].enabled = 1;
+      tx_streams[p].enabled = 1;
+    end
+
+    // Register reads of the table aimed at the ingress writes: each read
+    // goes out a different distance from the row 2 word of one port.
+    offset = 0;
+    while ($realtime < enable_time + 3300.0) begin
+      target_port = -1;
+      soonest = NEVER;
+      for (int p = 0; p < 4; p++) begin
+        if (!rx_streams[p].enabled || rx_streams[p].row2_time == 0.0) continue;
+        next_row2 = rx_streams[p].row2_time;
+        while (next_row2 < $realtime + 24.0) next_row2 += 956.0 * rxd[p].pattern.size() * (rx_high[p] + rx_low[p]);
+        if (next_row2 < soonest) begin
+          soonest = next_row2;
+          target_port = p;
+        end
+      end
+      if (target_port < 0) begin
+        #20;
+      end else begin
+        wait_until(soonest - 16.0 + 4.0 * (offset % 11));
+        check_bwd_word(target_port, chan[target_port]);
+        offset++;
+      end
+      // ingress of port 3 stops, port 2 goes through an rx reset
+      if ($realtime > enable_time + 1700.0 && rx_streams[3].enabled) rx_streams[3].enabled = 0;
+      if ($realtime > enable_time + 2000.0 && !rx_reset_done) begin
+        rx_reset_done = 1;
+        rx_reset_on(2);
+        #30;
+        rx_reset_off(2);
+      end
+    end
+    group("table reads");
+    for (int p = 0; p < 4; p++) pm_read(p, chan[p], 8'hFF);
+    group("PM counts");
+  endtask
+
+  // Test: PM event burst of 80 aligned channels on ports 0 and 1
+
+  task automatic test_pm_burst();
+    ohp_channel_stream streams [$];
+    ohp_oh_policy policy;
+    logic [127:0] scfg;
+    logic [31:0] data;
+    realtime enable_time;
+    int next_read;
+
+    clock_ports(8'h03, 8'h00);
+    pm_delay_max_ns = 3000.0;
+    default_traffic();
+    policy = random_policy(0, 0, 1000, 0);
+    scfg = sink_cfg(7'b0000011, 7'h00, 7'b0000001, 7'h00, 2'd0, 32'h0);
+    for (int p = 0; p < 2; p++) begin
+      rxd[p].pattern.delete();
+      for (int c = 0; c < 80; c++) begin
+        // row 2 overhead in word 4 of the channel's first cell
+        streams.push_back(stream(c, 478 - 4, policy, 0));
+        rxd[p].pattern.push_back(streams[streams.size() - 1]);
+        sink_config_write(p, c, scfg);
+      end
+    end
+    for (int p = 0; p < 2; p++) reg_write(port_addr(p, 16'h802), 32'h0);
+    group("configuration");
+
+    // all 160 channels start at once
+    enable_time = $realtime;
+    foreach (streams[i]) streams[i].enabled = 1;
+
+    // bank 0 read and cleared at full rate through the burst
+    next_read = 0;
+    while ($realtime < enable_time + 1700.0) begin
+      pm_read(next_read % 2, (next_read * 7) % 80, 8'h87);
+      next_read++;
+    end
+    group("PM during the burst");
+    for (int p = 0; p < 2; p++) begin
+      reg_expect(port_addr(p, 16'h801), 32'h0, "PM records lost");
+      reg_read(port_addr(p, 16'h802), data);
+      $display("PM queue high-water mark of port %0d: %0d", p, data);
+      checks++;
+      if (data > 48 || data <= 8) fail($sformatf("port %0d PM queue high-water mark %0d", p, data));
+    end
+    for (int c = 1; c < 80; c += 13) begin
+      pm_read(0, c, 8'h87);
+      pm_read(1, 79 - c, 8'h87);
+    end
+    group("PM after the burst");
+
+    // Channel IDs 80 to 127 pass both directions unchanged and make no event.
+    clock_ports(8'h03, 8'h03);
+    for (int p = 0; p < 2; p++) begin
+      rxd[p].pattern.delete();
+      txd[p].pattern.delete();
+      for (int c = 80; c < 128; c++) begin
+        rxd[p].pattern.push_back(stream(c, rng.below(956), random_policy(300, 300, 500, 500), 1));
+        txd[p].pattern.push_back(stream(c, rng.below(956), random_policy(300, 300, 500, 500), 1));
+      end
+    end
+    #60;
+    for (int p = 0; p < 2; p++) begin
+      counter_clear(p, 16'h800);
+      counter_clear(p, 16'hC00);
+      reg_write(port_addr(p, 16'h802), 32'h0);
+    end
+    #800;
+    for (int p = 0; p < 2; p++) begin
+      counter_check(p, 16'h800);
+      counter_check(p, 16'hC00);
+      reg_expect(port_addr(p, 16'h802), 32'h0, "PM queue used by channels above 79");
+    end
+    pm_read(0, 3, 8'hFF);
+    pm_read(1, 77, 8'hFF);
+    group("channels 80 to 127");
+  endtask
+
+  // Test: PM seconds, with reads early and late after each tick
+
+  task automatic test_pm_second();
+    ohp_channel_stream rx_streams [4];
+    int chan [4];
+    realtime tick_time;
+
+    clock_ports(8'h0F, 8'h00);
+    default_traffic();
+    for (int p = 0; p < 4; p++) begin
+      chan[p] = 7 + 9 * p;
+      rx_streams[p] = stream(chan[p], 956 - 300 - 37 * p, random_policy(100, 100, 500, 300), 0);
+      rxd[p].pattern = '{rx_streams[p]};
+      sink_config_write(p, chan[p], sink_cfg(7'h7F, 7'h00, 7'(1 << (p % 7)), 7'h00, 2'd0, 32'h0));
+    end
+    for (int p = 0; p < 4; p++) rx_streams[p].enabled = 1;
+    group("configuration");
+    wait_until(1250.0);
+
+    // second 1 ends: ports 0 and 1 read early, 2 and 3 late
+    tick();
+    tick_time = $realtime;
+    reg_expect(16'h0002, 32'd1, "EPOCH");
+    for (int p = 0; p < 2; p++) pm_read(p, chan[p], 8'hFF);
+    wait_until(tick_time + 800.0);
+    for (int p = 2; p < 4; p++) pm_read(p, chan[p], 8'hFF);
+    group("second 1");
+
+    // second 2 ends: port 2 early, 0 and 1 late, port 3 misses it
+    wait_until(tick_time + 1200.0);
+    tick();
+    tick_time = $realtime;
+    pm_read(2, chan[2], 8'hFF);
+    wait_until(tick_time + 800.0);
+    for (int p = 0; p < 2; p++) pm_read(p, chan[p], 8'hFF);
+    group("second 2");
+
+    // second 3 ends: port 3 reports the missed second
+    wait_until(tick_time + 1200.0);
+    tick();
+    tick_time = $realtime;
+    reg_expect(16'h0002, 32'd3, "EPOCH");
+    pm_read(3, chan[3], 8'hFF);
+    for (int p = 0; p < 3; p++) pm_read(p, chan[p], 8'hFF);
+    group("second 3");
+
+    wait_until(tick_time + 500.0);
+    for (int p = 0; p < 4; p++) pm_read(p, chan[p], 8'hFF);
+    for (int p = 0; p < 4; p++) alarm_check(p);
+    group("final counts");
+  endtask
+
+  // Test: every kind of register access during traffic
+
+  task automatic test_registers();
+    ohp_channel_stream rx_streams [8];
+    ohp_channel_stream tx_streams [8];
+    int chan [8];
+    logic [31:0] data;
+    logic [127:0] cfg;
+    logic [63:0] tcfg;
+    logic [15:0] masks [8];
+    logic [31:0] expected_lane;
+    logic [127:0] init_state;
+    bit without_effect;
+    logic [31:0] status;
+    int busy [3];
+
+    default_traffic();
+    for (int p = 0; p < 8; p++) begin
+      chan[p] = 2 + 10 * p;
+      rx_streams[p] = stream(chan[p], 478 - 40 - 8 * p, random_policy(50, 50, 300, 0), 0);
+      tx_streams[p] = stream(chan[p], rng.below(956), null, 0);
+      rxd[p].pattern = '{rx_streams[p], rx_filler[p]};
+      txd[p].pattern = '{tx_streams[p], tx_filler[p]};
+    end
+    busy = '{0, 3, 7};
+    foreach (busy[i]) begin
+      sink_config_write(busy[i], chan[busy[i]], sink_cfg(7'h7F, 7'h00, 7'(1 << (busy[i] % 7)), 7'h00, 2'd0,
+                                                         32'hA000_0000 + busy[i]));
+      source_config_write(busy[i], chan[busy[i]], source_cfg(7'(busy[i] * 19), 21'(rng.next()), 6'(busy[i])));
+      rx_streams[busy[i]].enabled = 1;
+      tx_streams[busy[i]].enabled = 1;
+    end
+    group("configuration");
+
+    // every port window answers, and the start-up clear reached the last words
+    init_state = sink_initial();
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(port_addr(p, 16'h801), 32'h0, "PM records lost");
+      reg_expect(port_addr(p, 8 * 127 + 4), init_state[31:0], "state word of channel 127 after the clear");
+      reg_expect(port_addr(p, 16'h600 + 4 * 127), 32'h0, "backward word 127 after the clear");
+    end
+    clock_ports(8'h9B, 8'h9B);
+
+    // global registers
+    reg_expect(16'h0000, ID_VALUE, "ID");
+    reg_write(16'h0000, 32'hFFFF_FFFF);
+    reg_expect(16'h0000, ID_VALUE, "ID after a write");
+    reg_expect(16'h0001, 32'h00FF_FF00, "STATUS");
+    reg_expect(16'h0002, 32'd0, "EPOCH");
+    for (int n = 1; n <= 5; n++) begin
+      tick();
+      reg_expect(16'h0002, n % 4, "EPOCH");
+    end
+    irq_masked_off = 0;
+    for (int p = 0; p < 8; p++) begin
+      masks[p] = 16'(rng.next()) & 16'h7F7F;
+      reg_write(16'h0020 + 16'(p), {16'hFFFF, masks[p] | 16'h8080});
+    end
+    for (int p = 0; p < 8; p++) reg_expect(16'h0020 + 16'(p), {16'h0, masks[p]}, "ALARM_MASK");
+    for (int p = 0; p < 8; p++) reg_write(16'h0020 + 16'(p), 32'h0);
+    irq_expect(0, "all alarms masked");
+    irq_masked_off = 1;
+    reg_expect(16'h0052, 32'h0, "PM_CUT");
+    reg_write(16'h0057, 32'h0);
+    reg_expect(16'h0057, 32'h0, "PM_CUT after a clear");
+    group("global registers");
+
+    // counters and holes
+    foreach (busy[i]) check_sink_config(busy[i], chan[busy[i]]);
+    for (int p = 4; p < 5; p++) begin
+      counter_check(p, 16'h800);
+      counter_check(p, 16'hC00);
+      counter_clear(p, 16'h800);
+      counter_clear(p, 16'hC00);
+      reg_read(port_addr(p, 16'h802), data);
+      checks++;
+      if (data > 48) fail($sformatf("port %0d PM queue high-water mark %0d", p, data));
+      reg_write(port_addr(p, 16'h802), 32'h0);
+      reg_expect(port_addr(p, 16'h803 + 16'(p) * 16'h71), 32'h0, "unused rx offset");
+      reg_write(port_addr(p, 16'h9A5), 32'hFFFF_FFFF);
+      reg_expect(port_addr(p, 16'h9A5), 32'h0, "unused rx offset after a write");
+      reg_expect(port_addr(p, 16'hC01 + 16'(p) * 16'h7D), 32'h0, "unused tx offset");
+      reg_write(port_addr(p, 16'hFFF), 32'hFFFF_FFFF);
+      reg_expect(port_addr(p, 16'hFFF), 32'h0, "unused tx offset after a write");
+      counter_check(p, 16'h800);
+      counter_check(p, 16'hC00);
+    end
+    group("counters and holes");
+
+    // memory words during traffic
+    foreach (busy[i]) begin
+      check_sink_state(busy[i], chan[busy[i]]);
+      check_source_word(busy[i], chan[busy[i]]);
+      check_bwd_word(busy[i], chan[busy[i]]);
+    end
+    // a write to a state word or to the backward table has no effect
+    mgmt_access(1, port_addr(3, 8 * chan[3] + 7), 32'hDEAD_BEEF, data);
+    check_sink_state(3, chan[3]);
+    reg_write(port_addr(3, 16'h600 + 4 * chan[3]), 32'hFFFF_FFFF);
+    reg_write(port_addr(3, 16'h600 + 4 * chan[3] + 1), 32'hFFFF_FFFF);
+    check_bwd_word(3, chan[3]);
+    group("memory words");
+
+    // read latch: lanes 1 to 3 come from the last lane 0 read
+    sink_config_write(4, 70, sink_cfg(7'h00, 7'h00, 7'h00, 7'h00, 2'd0, 32'h7777_0070));
+    sink_config_write(4, 71, sink_cfg(7'h00, 7'h00, 7'h00, 7'h00, 2'd0, 32'h7777_0071));
+    reg_read(port_addr(4, 8 * 71), data);
+    reg_expect(port_addr(4, 8 * 70 + 3), 32'h7777_0071, "latched lane 3");
+    reg_expect(port_addr(4, 8 * 70 + 1), rxc[4].config_of(71)[63:32], "latched lane 1");
+    source_config_write(4, 75, source_cfg(7'h11, 21'h0A_5A5A, 6'h15));
+    reg_read(port_addr(4, 16'h400 + 4 * 75), data);
+    reg_read(port_addr(4, 16'h400 + 4 * 75 + 1), expected_lane);
+    reg_read(port_addr(4, 16'h400 + 4 * 75), data);
+    reg_expect(port_addr(4, 16'h400 + 4 * chan[4] + 1), expected_lane, "latched source lane 1");
+
+    // write stage: lanes 0 to 2 of one word, top lane of another
+    reg_write(port_addr(4, 8 * 70 + 0), 32'h0102_0304);
+    reg_write(port_addr(4, 8 * 70 + 1), 32'h0506_0708);
+    reg_write(port_addr(4, 8 * 70 + 2), 32'h090A_0B0C);
+    stage = '{32'h0102_0304, 32'h0506_0708, 32'h090A_0B0C};
+    cfg = {32'h0D0E_0F10, 32'h090A_0B0C, 32'h0506_0708, 32'h0102_0304};
+    rxc[4].begin_config(71, cfg, $realtime);
+    reg_write(port_addr(4, 8 * 71 + 3), 32'h0D0E_0F10);
+    rxc[4].end_config(acc_ack);
+    check_sink_config(4, 70);
+    check_sink_config(4, 71);
+    source_config_write(4, 76, source_cfg(7'h22, 21'h15_A5A5, 6'h0A));
+    reg_write(port_addr(4, 16'h400 + 4 * 76), 32'h0ABC_DEF1);
+    stage[0] = 32'h0ABC_DEF1;
+    tcfg = {32'h8000_0001, 32'h0ABC_DEF1};
+    source_config_write(4, 77, tcfg);
+    check_source_word(4, 76);
+    check_source_word(4, 77);
+    group("lanes");
+
+    // alarms, W1C and the interrupt
+    foreach (busy[i]) alarm_check(busy[i]);
+    alarm_clear(3, 16'(1 << 3));
+    alarm_check(3);
+    alarm_clear(3, 16'h7F7F);
+    alarm_check(3);
+    reg_read(16'h0010, data);
+    irq_masked_off = 0;
+    reg_write(16'h0020, 32'h0000_0001);
+    irq_expect(data[0], "near-end alarm of level 0 on port 0 unmasked");
+    reg_write(16'h0020, 32'h0000_7F7E);
+    alarm_check(0);
+    reg_write(16'h0020, 32'h0);
+    irq_expect(0, "alarms masked again");
+    irq_masked_off = 1;
+    group("alarms");
+
+    // Short reset sweeps on two more ports: a read cut by the reset, then
+    // a read in the first reg_clk cycle after it.
+    sink_config_write(1, 66, {32'h0, 32'h5A3C_0F96, 32'h5A3C_0F96, 32'h6666_0042});
+    sink_config_write(1, 67, {32'h0, 32'h5A3C_0F96, 32'h5A3C_0F96, 32'h6767_0043});
+    source_config_write(7, 66, source_cfg(7'h42, 21'h06_6066, 6'h06));
+    source_config_write(7, 67, source_cfg(7'h43, 21'h06_7067, 6'h07));
+    for (int k = 2; k < 16; k += 7) begin
+      for (int side = 0; side < 2; side++) begin
+        int port;
+        port = side == 0 ? 1 : 7;
+        status_clear();
+        cut_access(0, port, side, 66, k, side);
+        #40;
+        judge(0, $sformatf("port %0d %s reset k=%0d", port, side ? "tx" : "rx", k), cut_data, cut_expected,
+              without_effect, status);
+        if (side == 0) rx_reset_off(port);
+        else tx_reset_off(port);
+        mgmt_access(0, port_addr(port, side ? 16'h400 + 4 * 67 : 8 * 67), 32'h0, data);
+        judge(0, $sformatf("port %0d first access after reset k=%0d", port, k), data,
+              side ? txc[port].config_of(67)[31:0] : rxc[port].config_of(67)[31:0], without_effect, status);
+        wait_ready(ready_mask);
+      end
+    end
+    group("resets of ports 1 and 7");
+
+    // STATUS bit 0: an access to a domain in reset
+    source_config_write(7, 75, source_cfg(7'h33, 21'h12_3456, 6'h21));
+    tx_reset_on(7);
+    #30;
+    reg_expect(port_addr(7, 16'h400 + 4 * chan[7]), 32'h0, "read of a domain in reset");
+    reg_expect(16'h0001, 32'h007F_FF01, "STATUS with port 7 tx in reset");
+    reg_write(16'h0001, 32'hFFFF_FFFE);
+    reg_expect(16'h0001, 32'h007F_FF01, "STATUS after writing 0 to bit 0");
+    status_clear();
+    reg_expect(16'h0001, 32'h007F_FF00, "STATUS after W1C");
+    tx_reset_off(7);
+    mgmt_access(0, port_addr(7, 16'h400 + 4 * 75), 32'h0, data);
+    judge(0, "first access after the tx reset of port 7", data, txc[7].config_of(75)[31:0], without_effect, status);
+    wait_ready(ready_mask);
+    reg_expect(16'h0001, 32'h00FF_FF00, "STATUS");
+
+    // the same for an rx reset of port 0
+    rx_reset_on(0);
+    #30;
+    reg_expect(port_addr(0, 8 * chan[0]), 32'h0, "read of a domain in reset");
+    reg_expect(16'h0001, 32'h00FF_FE01, "STATUS with port 0 rx in reset");
+    status_clear();
+    rx_reset_off(0);
+    mgmt_access(0, port_addr(0, 8 * chan[0]), 32'h0, data);
+    judge(0, "first access after the rx reset of port 0", data, rxc[0].config_of(chan[0])[31:0], without_effect, status);
+    wait_ready(ready_mask);
+    reg_expect(16'h0001, 32'h00FF_FF00, "STATUS");
+    group("STATUS");
+
+    foreach (busy[i]) pm_read(busy[i], chan[busy[i]], 8'hFF);
+    group("PM counts");
+  endtask
+
+  // One access to a port domain, cut by a reset that starts a given
+  // number of cycles after the request. Kind 0 reads, kind 1 writes.
+  task automatic cut_access(input int kind, input int port, input bit tx_side, input int word, input int k,
+                            input int domain);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] expected;
+    int offset;
+    offset = tx_side ? 16'h400 + 4 * word : 8 * word;
+    expected = tx_side ? txc[port].config_of(word)[31:0] : rxc[port].config_of(word)[31:0];
+    fork
+      begin
+        if (kind == 0) mgmt_access(0, port_addr(port, offset), 32'h0, data);
+        else mgmt_access(1, port_addr(port, offset + (tx_side ? 1 : 3)), 32'hC0DE_0000 + k, data);
+      end
+      begin
+        @(posedge reg_clk);
+        case (domain)
+          0: begin
+            #(k * (rx_high[port] + rx_low[port]));
+            rx_reset_on(port);
+          end
+          1: begin
+            #(k * (tx_high[port] + tx_low[port]));
+            tx_reset_on(port);
+          end
+          default: begin
+            repeat (k) @(posedge reg_clk);
+            reg_reset_on();
+          end
+        endcase
+      end
+    join
+    cut_done = acc_done;
+    cut_data = data;
+    cut_expected = expected;
+  endtask
+
+  // the outcome of an access that was answered: acted, or answered without effect
+  task automatic judge(input int kind, input string what, input logic [31:0] data, input logic [31:0] expected,
+                       output bit without_effect, output logic [31:0] status);
+    reg_read(16'h0001, status);
+    without_effect = status[0];
+    checks++;
+    if (kind == 0 && without_effect && data !== 32'h0)
+      fail($sformatf("%s: read answered without effect returned %08h", what, data));
+    if (kind == 0 && !without_effect && data !== expected)
+      fail($sformatf("%s: read returned %08h, expected %08h (STATUS %08h)", what, data, expected, status));
+    if (without_effect) status_clear();
+  endtask
+
+  // Sweep of one domain's reset over a read and a write of port 3
+  task automatic reset_sweep(input int domain);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [127:0] old_cfg;
+    logic [63:0] old_tcfg;
+    bit without_effect;
+    bit tx_side;
+    int word;
+    int next_word;
+    string name;
+    realtime first_req;
+    realtime first_ack;
+    logic [31:0] status;
+
+    tx_side = domain == 1;
+    name = domain == 0 ? "rx reset" : domain == 1 ? "tx reset" : "reg_clk reset";
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k < 16; k++) begin
+        word = 64 + k;
+        next_word = 64 + (k + 1) % 16;
+        if (kind == 1 && !tx_side)
+          for (int lane = 0; lane < 3; lane++)
+            stage_lane(3, 8 * word, lane, rxc[3].config_of(word)[32 * lane +: 32] ^ (lane == 0 ? 32'h0000_0F00 : 32'h0));
+        if (kind == 1 && tx_side) stage_lane(3, 16'h400 + 4 * word, 0, txc[3].config_of(word)[31:0] ^ 32'h0000_0F00);
+        status_clear();
+        cut_access(kind, 3, tx_side, word, k, domain);
+
+        if (domain == 2) begin
+          // the host drops its request with the reset; an answered access acted
+          #20;
+          reg_reset_off();
+          if (cut_done && kind == 0 && cut_data !== cut_expected)
+            fail($sformatf("%s k=%0d: read returned %08h, expected %08h", name, k, cut_data, cut_expected));
+          if (kind == 1) maybe_written(tx_side, word, k, cut_done);
+        end else begin
+          #40;
+          judge(kind, $sformatf("%s k=%0d", name, k), cut_data, cut_expected, without_effect, status);
+          checks++;
+          if (status[8 + 8 * domain + 3] !== 1'b0)
+            fail($sformatf("%s k=%0d: port 3 reported ready in reset (STATUS %08h)", name, k, status));
+          if (kind == 1) maybe_written(tx_side, word, k, !without_effect);
+          if (domain == 0) rx_reset_off(3);
+          else tx_reset_off(3);
+        end
+
+        // an access in the first reg_clk cycle after the reset ends
+        expected = tx_side ? txc[3].config_of(next_word)[31:0] : rxc[3].config_of(next_word)[31:0];
+        mgmt_access(0, port_addr(3, tx_side ? 16'h400 + 4 * next_word : 8 * next_word), 32'h0, data);
+        first_req = acc_req;
+        first_ack = acc_ack;
+        if (!ambiguous[next_word])
+          judge(0, $sformatf("%s k=%0d first access %0.1f..%0.1f ns, released %0.1f ns", name, k, first_req, first_ack,
+                             domain == 2 ? reg_release_time : $realtime), data, expected, without_effect, status);
+        else status_clear();
+        wait_ready(ready_mask);
+      end
+    end
+    group(name);
+
+    // every word holds its old or its new value, and no abandoned write acted later
+    #100;
+    for (int w = 64; w < 80; w++) begin
+      if (ambiguous[w]) resolve_word(tx_side, w);
+      else if (tx_side) check_source_word(3, w);
+      else check_sink_lane0(3, w);
+    end
+    group("no late writes");
+  endtask
+
+  // the write of word either acted or not; resolved by a later read
+  task automatic maybe_written(input bit tx_side, input int word, input int k, input bit acted);
+    logic [127:0] cfg;
+    logic [63:0] tcfg;
+    if (tx_side) begin
+      tcfg = {32'hC0DE_0000 + k, stage[0]} & SOURCE_CONFIG_MASK;
+      alternative_source[word] = tcfg;
+      if (acted) txc[3].set_config(word, tcfg);
+    end else begin
+      cfg = {32'hC0DE_0000 + k, stage[2], stage[1], stage[0]};
+      alternative_sink[word] = cfg;
+      if (acted) rxc[3].set_config(word, cfg);
+    end
+    ambiguous[word] = !acted;
+  endtask
+
+  task automatic resolve_word(input bit tx_side, input int word);
+    logic [127:0] value;
+    realtime lo;
+    realtime hi;
+    if (tx_side) begin
+      read_wide(3, 16'h400 + 4 * word, 2, value, lo, hi);
+      if ((value[63:0] & SOURCE_CONFIG_MASK) === alternative_source[word]) txc[3].set_config(word, alternative_source[word]);
+      else if ((value[63:0] & SOURCE_CONFIG_MASK) !== txc[3].config_of(word))
+        fail($sformatf("source word %0d after a cut write: %016h, neither old nor new", word, value[63:0]));
+    end else begin
+      read_wide(3, 8 * word, 1, value, lo, hi);
+      if (value[31:0] === alternative_sink[word][31:0]) rxc[3].set_config(word, alternative_sink[word]);
+      else if (value[31:0] !== rxc[3].config_of(word)[31:0])
+        fail($sformatf("sink word %0d after a cut write: lane 0 %08h, neither old nor new", word, value[31:0]));
+    end
+    checks++;
+    ambiguous[word] = 0;
+  endtask
+
+  // traffic on ports 3 and 4 and the sixteen target words of port 3
+  task automatic reset_setup(input bit tx_side, input logic [7:0] ports, output ohp_channel_stream rx_streams [8],
+                             output int chan [8]);
+    ohp_channel_stream tx_stream;
+    clock_ports(ports, ports);
+    default_traffic();
+    for (int p = 3; p < 8; p++) begin
+      if (!ports[p]) continue;
+      chan[p] = 4 + 9 * p;
+      rx_streams[p] = stream(chan[p], 478 - 60 * p, random_policy(100, 100, 300, 200), 0);
+      tx_stream = stream(chan[p], rng.below(956), null, 0);
+      rxd[p].pattern = '{rx_streams[p], rx_filler[p]};
+      txd[p].pattern = '{tx_stream, tx_filler[p]};
+      sink_config_write(p, chan[p], sink_cfg(7'h7F, 7'h00, 7'(1 << (p % 7)), 7'h00, 2'd0, 32'h0));
+      source_config_write(p, chan[p], source_cfg(7'h7F, 21'(rng.next()), 6'(p)));
+      rx_streams[p].enabled = 1;
+      tx_stream.enabled = 1;
+    end
+    // target words with a lane 0 of their own, so that a stale answer shows
+    for (int w = 64; w < 80; w++) begin
+      if (tx_side) source_config_write(3, w, source_cfg(7'(w), 21'(w * 1117), 6'(w)));
+      else sink_config_write(3, w, {32'hA000_0000 + w, 32'hC3A5_9617, 32'h5A3C_0F96, {8'(w), 8'(~w), 8'(3 * w), 8'(7 * w)}});
+      ambiguous[w] = 0;
+    end
+    group("configuration");
+  endtask
+
+  task automatic test_rx_reset();
+    ohp_channel_stream rx_streams [8];
+    ohp_channel_stream burst [8];
+    int chan [8];
+    logic [31:0] data;
+    reset_setup(0, 8'h18, rx_streams, chan);
+    reset_sweep(0);
+    counter_check(3, 16'h800);
+    reg_expect(port_addr(3, 16'h801), 32'h0, "PM records lost after rx resets");
+
+    // an rx reset in the middle of an event burst on port 3
+    for (int c = 0; c < 8; c++) begin
+      burst[c] = stream(70 + c, 478 - 2, random_policy(0, 0, 1000, 0), 0);
+      sink_config_write(3, 70 + c, sink_cfg(7'h03, 7'h00, 7'h01, 7'h00, 2'd0, 32'h0));
+    end
+    rxd[3].pattern.delete();
+    for (int c = 0; c < 8; c++) rxd[3].pattern.push_back(burst[c]);
+    for (int c = 0; c < 8; c++) burst[c].enabled = 1;
+    #40;
+    rx_reset_on(3);
+    #30;
+    rx_reset_off(3);
+    wait_ready(ready_mask);
+    #300;
+    for (int c = 0; c < 8; c++) pm_read(3, 70 + c, 8'h83);
+    reg_read(16'h0053, data);
+    $display("PM_CUT[3] after the burst reset: %0d", data);
+    checks++;
+    if (data > 8) fail($sformatf("PM_CUT[3] %0d, more than the burst", data));
+    for (int p = 3; p < 5; p++) pm_read(p, chan[p], 8'hFF);
+    check_sink_state(3, chan[3]);
+    group("reset in an event burst");
+  endtask
+
+  task automatic test_tx_reset();
+    ohp_channel_stream rx_streams [8];
+    int chan [8];
+    reset_setup(1, 8'h18, rx_streams, chan);
+    reset_sweep(1);
+    counter_check(3, 16'hC00);
+    for (int p = 3; p < 5; p++) check_source_word(p, chan[p]);
+    for (int p = 3; p < 5; p++) pm_read(p, chan[p], 8'hFF);
+    group("after the resets");
+  endtask
+
+  task automatic test_reg_reset();
+    ohp_channel_stream rx_streams [8];
+    int chan [8];
+    logic [31:0] data;
+    reset_setup(0, 8'h98, rx_streams, chan);
+    irq_masked_off = 0;
+    for (int p = 0; p < 8; p++) reg_write(16'h0020 + 16'(p), 32'h0000_0101);
+    reset_sweep(2);
+    for (int p = 3; p < 5; p++) reg_expect(16'h0020 + 16'(p), 32'h0, "ALARM_MASK after reset");
+    irq_masked_off = 1;
+    reg_expect(16'h0002, 32'h0, "EPOCH after reset");
+    reg_expect(16'h0053, 32'h0, "PM_CUT after reg_clk resets");
+    for (int p = 3; p < 8; p++) begin
+      if (p == 5 || p == 6) continue;
+      reg_read(port_addr(p, 16'h801), data);
+      $display("records cut off by reg_clk resets on port %0d: %0d", p, data);
+      checks++;
+      if (data > 32) fail($sformatf("port %0d counts %0d cut records", p, data));
+      reg_expect(port_addr(p, 16'h841), 32'h0, "offset beside the lost-record counter");
+    end
+    wait_until(reg_release_time + pm_clear_ns + 50.0);
+    for (int p = 3; p < 5; p++) pm_read(p, chan[p], 8'hFF);
+    for (int p = 3; p < 5; p++) alarm_check(p);
+    group("after the resets");
+  endtask
+
+  always @(posedge reg_clk) begin
+    reg_edge_time = $realtime;
+    if (mgmt_checking && irq_masked_off && mgmt_irq === 1'b1) fail("mgmt_irq with every alarm masked");
+  end
+
+  task automatic wait_until(input realtime t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  function automatic realtime reg_edge_after(realtime t);
+    return reg_edge_time + 4.0 * ($floor((t - reg_edge_time) / 4.0 + 1.0e-6) + 1.0);
+  endfunction
+
+  // Run
+
+  initial begin
+    string name;
+    realtime limit_ns;
+    period_ns = 1.0;
+    seed = 1;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    test_name = name;
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+
+    for (int p = 0; p < 8; p++) begin
+      rx_high[p] = period_ns / 2.0;
+      rx_low[p] = period_ns - rx_high[p];
+      tx_high[p] = rx_high[p];
+      tx_low[p] = rx_low[p];
+      // about 700 ppm slower, rounded to the ps
+      if (name == "backward_collision") tx_low[p] = tx_low[p] + 0.001;
+    end
+
+    clocks_go = 0;
+    for (int p = 0; p < 8; p++) begin
+      rx_clocked[p] = 1;
+      tx_clocked[p] = 1;
+    end
+    ready_mask = 16'hFFFF;
+    running = 0;
+    mgmt_checking = 0;
+    host_abort = 0;
+    irq_masked_off = 0;
+    req_prev = 0;
+    ack_prev = 0;
+    reg_low_cycles = 0;
+    checks = 0;
+    stage_known = '{0, 0, 0};
+    stage = '{32'h0, 32'h0, 32'h0};
+    reg_edge_time = 0.0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mgmt_req = 1'b0;
+    mgmt_wr = 1'b0;
+    mgmt_addr = '0;
+    mgmt_wdata = '0;
+    mgmt_tick = 1'b0;
+    for (int w = 0; w < 128; w++) begin
+      ambiguous[w] = 0;
+      alternative_sink[w] = '0;
+      alternative_source[w] = '0;
+    end
+
+    pm = new();
+    for (int p = 0; p < 8; p++) begin
+      igi_bits[p] = '0;
+      egi_bits[p] = '0;
+      bwd[p] = new();
+      rxc[p] = new(p, bwd[p], pm);
+      txc[p] = new(p, bwd[p]);
+      rxc[p].period = rx_high[p] + rx_low[p];
+      txc[p].period = tx_high[p] + tx_low[p];
+      rxd[p] = new(rng);
+      txd[p] = new(rng);
+      // each port's egress slot grid a few cycles apart
+      txd[p].word_index = p;
+    end
+    default_traffic();
+
+    limit_ns = 30000.0;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run not finished after %0.1f ns", limit_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    start_up();
+    irq_masked_off = 1;
+    case (name)
+      "workload": test_workload();
+      "rx_reset": test_rx_reset();
+      "tx_reset": test_tx_reset();
+      "reg_reset": test_reg_reset();
+      "registers": test_registers();
+      "context_loop": test_context_loop();
+      "source_write": test_source_write();
+      "backward_collision": test_backward_collision();
+      "pm_burst": test_pm_burst();
+      "pm_second": test_pm_second();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+
+    #100;
+    for (int p = 0; p < 8; p++) begin
+      if (rx_clocked[p] && rxc[p].checked == 0) fail($sformatf("port %0d: ingress never checked", p));
+      if (tx_clocked[p] && txc[p].checked == 0) fail($sformatf("port %0d: egress never checked", p));
+      if (rxc[p].clones.size() != 1 || txc[p].clones.size() != 1)
+        $display("note: port %0d keeps %0d/%0d hypotheses", p, rxc[p].clones.size(), txc[p].clones.size());
+    end
+    $display("stream words checked: %0d ingress, %0d egress; %0d errors",
+             rxc[0].checked + rxc[1].checked + rxc[2].checked + rxc[3].checked + rxc[4].checked +
+             rxc[5].checked + rxc[6].checked + rxc[7].checked,
+             txc[0].checked + txc[1].checked + txc[2].checked + txc[3].checked + txc[4].checked +
+             txc[5].checked + txc[6].checked + txc[7].checked, error_count);
+    $display("FIGURE sim_time_ns %0d", int'($realtime));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
