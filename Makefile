@@ -202,7 +202,8 @@ FORCE:
 
 CI_OUT := $(BUILD)/ci
 CI_SIGNOFF := lock,design,bench
-CI_CHECKS := bench-ohp_port bench-redshank_ohp flow early-ohp_port early-redshank_ohp floorplan floorplan-bad
+CI_CHECKS := bench-ohp_port bench-redshank_ohp flow early-ohp_port early-redshank_ohp floorplan floorplan-bad \
+  scan scan-bad reset reset-bad bwt-capture bwt-capture-bad
 CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 PLACED_PARTITION = $(BUILD)/ohp_port/8_stitch.def
 
@@ -253,6 +254,23 @@ $(CI_OUT)/floorplan-bad.pass:
 	@for check in $(BAD_FLOORPLAN_FAILS); do \
 	  grep -q "^FAIL  $$check" $(CI_OUT)/floorplan-bad.log || { echo "the bad floorplan passed: $$check"; exit 1; }; \
 	  echo "failed as it must: $$check"; done
+	@touch $@
+
+# Own checks on the netlist that ci-flow stitched
+$(CI_OUT)/scan.pass $(CI_OUT)/scan-bad.pass $(CI_OUT)/reset.pass $(CI_OUT)/reset-bad.pass: $(CI_OUT)/%.pass:
+	@echo "ci: own check $*"
+	$(MAKE) --no-print-directory check-$*$(if $(filter scan,$*),-ohp_port)
+	@touch $@
+
+# The second review's case 4: backward-table reads settle in a flop before the compare.
+$(CI_OUT)/bwt-capture.pass:
+	@echo "ci: backward-table capture flops feed only flops"
+	python3 scripts/check_bwt_capture.py $(BUILD)/ohp_port/8_stitch.v
+	@touch $@
+
+$(CI_OUT)/bwt-capture-bad.pass:
+	@echo "ci: capture check on tests/cases/bwt_capture_bad.v, which must fail"
+	@if python3 scripts/check_bwt_capture.py tests/cases/bwt_capture_bad.v; then echo "the bad netlist passed"; exit 1; fi
 	@touch $@
 
 .PHONY: ci
