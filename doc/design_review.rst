@@ -28,7 +28,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - In-order commit at cycle 15 and macro write at 16. A back-to-back cell
        takes each field from the newest value in flight at the stage that uses
        it.
-     - ``+test=context_loop`` (not yet run)
+     - ``+test=context_loop`` (passes)
    * - DR-2 Register write to the source context lost or undone
      - A configuration write lands while cells ``n`` and ``n+1`` of its
        channel are in flight, and ``n+2`` forwards ``n+1``'s old copy and
@@ -38,7 +38,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - A register write updates the memory and every copy in flight in one
        step, with the state bits of the newest copy.
-     - ``+test=source_write`` (not yet run)
+     - ``+test=source_write`` (passes)
    * - DR-3 Register access to the backward table allowed torn words
      - A register write shortly after a datapath write let two of the three
        tx reads meet a write. A register read meeting a write, or two 32-bit
@@ -46,7 +46,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - The table is read-only at the register port. Register reads use the
        three-read scheme and latch the whole word on the first 32-bit read.
-     - ``+test=backward_collision`` (not yet run)
+     - ``+test=backward_collision`` (passes)
    * - DR-4 Backward-table word not ready when egress needs it
      - With reads two cycles apart after an address at cycle 1, a third read
        arrived at 8 or 9, after the level engines that were to use it at 5 to
@@ -54,7 +54,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - Three reads at fixed cycles 2, 4 and 6 of every slot, with BEI and BDI
        inserted at the rewrite stage. Latency stays 9.
-     - ``+test=backward_collision`` (not yet run)
+     - ``+test=backward_collision`` (passes)
    * - DR-5 Memory column and top band did not fit the core height
      - The 139.2 um column in a 145 um core with a 12 um band left partitions
        at most 133 um tall. Sink-context pins then had no partition pin at
@@ -62,8 +62,8 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - Every partition is at least as tall as the column, with the band above
        both. The core is about 156 um and the die about 165 x 1,000 um.
-     - ``scripts/check_floorplan`` in CI and the top's global route (not yet
-       run)
+     - ``scripts/check_floorplan`` in CI (passes on the placed top, 18 of 18
+       checks) and the top's global route (run r09: 50 tracks of overflow)
    * - DR-6 A reset of one domain broke the toggle handshakes
      - Port 3's rx resets with a register write pending. After release the
        port performs the abandoned write and its stale acknowledge completes
@@ -74,8 +74,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Both ends of each handshake are reset together. ``reg_if`` acts only
        when both ends are out of reset with request equal to acknowledge, and
        a record cut off by a reset is counted as lost.
-     - ``+test=rx_reset``, ``+test=tx_reset``, ``+test=reg_reset`` (not yet
-       run)
+     - ``+test=rx_reset``, ``+test=tx_reset``, ``+test=reg_reset`` (pass)
    * - DR-7 PM event queue too shallow
      - 80 aligned channels on both ports of a bank leave 40 records a port.
        Read-and-clear and the crossing raise it to 43 to 44, and channel IDs
@@ -83,7 +82,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - 48 entries. Queued records go ahead of read-and-clear while either
        queue holds more than 8, and IDs above 79 make no record.
-     - ``+test=pm_burst`` (not yet run)
+     - ``+test=pm_burst`` (passes)
    * - DR-8 Shift clocking missed insertion and skew and piled up hold buffers
      - A ``scan_clk`` trunk from the west end cost 325 to 575 ps before the
        trees, so shift insertion reached 615 to 1,200 ps against 600.
@@ -103,7 +102,7 @@ every fix. Bench runs are named by their ``+test`` argument.
        and the skew target bounds the spread. Port muxes beside the clock pins
        keep the port trees short.
      - Top STA at SS on the ``igo`` and ``ego`` ports of ports 0 and 7 (not
-       yet run)
+       yet run, since it needs the top's clock tree)
    * - R2-1 Sink configuration write lost
      - A configuration write during back-to-back cells of its channel was
        never used and then overwritten, because every context field was
@@ -111,7 +110,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - Only the state word is committed and only state fields are forwarded.
        Each cell takes its configuration from its own read.
-     - ``+test=context_loop`` (not yet run)
+     - ``+test=context_loop`` (passes)
    * - R2-2 Egress repeated an old BEI
      - After an rx reset, or when a channel's ingress stops, egress sent the
        last BEI in every frame. After power-up it sent random memory contents.
@@ -119,14 +118,14 @@ every fix. Bench runs are named by their ``+test`` argument.
      - A 2-bit sequence number in each table word. Egress keeps the last
        number used per overhead row and sends BEI 0 when it has not changed.
        The table is cleared after an rx reset.
-     - ``+test=backward_collision`` (not yet run)
+     - ``+test=backward_collision`` (passes)
    * - R2-3 PM counts covered the time between reads, not one second
      - Software reads a channel at some time after ``mgmt_tick``, so its
        counts covered the time since the previous read.
      - Serious
      - An epoch in each main word and short counts in spare bank words after
        ``mgmt_tick``, with a read deadline of 250 us.
-     - ``+test=pm_second`` (not yet run)
+     - ``+test=pm_second`` (passes)
    * - R2-4 Three-read compare could accept a torn word
      - Read 2's capture flop fed the compare with no settling time, so a
        capture that met a write could resolve differently in the compare and
@@ -135,8 +134,10 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Reads 1 and 2 are registered again before the compare, the compare is
        registered, and the selection is made at the rewrite stage. Latency
        stays 9.
-     - A structural check that each read capture flop feeds only a flop (not
-       yet written), and ``+test=backward_collision`` (not yet run)
+     - ``scripts/check_bwt_capture.py`` in CI, which holds each read capture
+       flop to feed only flops (passes on the partition, fails on
+       ``tests/cases/bwt_capture_bad.v``), and ``+test=backward_collision``
+       (passes)
 
-At the time of writing neither the testbench nor the layout flow has run, so
-no finding is yet covered by a passing run.
+Every bench run named here passes on the committed RTL. DR-8 and DR-9 need
+the top's clock trees, which are not yet built, so they are not yet covered.
