@@ -117,7 +117,10 @@ module pm_slice #(
   wire [1:0]  take;
   reg  [1:0]  hold_valid;
   reg  [3:0]  hold_age;
-  reg  [69:0] hold_rec;
+  wire [1:0]  hold_clk;
+  reg  [34:0] hold_rec_even;
+  reg  [34:0] hold_rec_odd;
+  wire [69:0] hold_rec = {hold_rec_odd, hold_rec_even};
   reg  [1:0]  waiting;
   reg  [31:0] cut;
 
@@ -177,18 +180,12 @@ module pm_slice #(
         end
       end
 
-      wire hold_clk;
-
       clk_gate u_hold_gate (
         .clk    (clk),
         .enable (capture[side]),
         .scan_en(scan_en),
-        .gclk   (hold_clk)
+        .gclk   (hold_clk[side])
       );
-
-      always @(posedge hold_clk) begin
-        hold_rec[35*side +: 35] <= pme_rec[35*side +: 35];
-      end
 
       // cut-off count
       always @(posedge clk) begin
@@ -208,6 +205,16 @@ module pm_slice #(
       end
     end
   endgenerate
+
+  // Each side's record has its own register, because the two are loaded on
+  // different gated clocks.
+  always @(posedge hold_clk[0]) begin
+    hold_rec_even <= pme_rec[34:0];
+  end
+
+  always @(posedge hold_clk[1]) begin
+    hold_rec_odd <= pme_rec[69:35];
+  end
 
   // epoch of each channel's last read and clear
   reg  [159:0] read_epoch_even;
@@ -334,15 +341,23 @@ module pm_slice #(
   end
 
   // A reset leaves every channel read in epoch 0, as the cleared bank says.
+  // Each field is written under its own compare, with a constant select. A
+  // write at a variable offset comes out of Yosys as a shift by a negative
+  // amount, which Verilator gets wrong. Channels above 79 write nothing.
+  integer write_chan;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       read_epoch_even <= 160'd0;
       read_epoch_odd <= 160'd0;
     end else if (snap_issue) begin
-      if (cmd_odd) begin
-        read_epoch_odd[2*cmd_chan +: 2] <= epoch;
-      end else begin
-        read_epoch_even[2*cmd_chan +: 2] <= epoch;
+      for (write_chan = 0; write_chan < 80; write_chan = write_chan + 1) begin
+        if (cmd_chan == write_chan[6:0] && cmd_odd) begin
+          read_epoch_odd[2*write_chan +: 2] <= epoch;
+        end
+        if (cmd_chan == write_chan[6:0] && !cmd_odd) begin
+          read_epoch_even[2*write_chan +: 2] <= epoch;
+        end
       end
     end
   end

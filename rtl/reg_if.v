@@ -112,7 +112,7 @@ module reg_if (
   wire       local_write = local_access & wr_in;
 
   // word to the port, a lane a cycle, the top lane from the write itself
-  reg  [95:0] stage;
+  wire [95:0] stage;
   reg  [31:0] stage_lane;
 
   always @(*) begin
@@ -217,7 +217,7 @@ module reg_if (
   // passes lane 0 through it to mgmt_rdata, but only a memory word takes lanes
   // 1 to 3. A refused or failed fetch clears the latch, and a tx word leaves
   // lanes 2 and 3 at 0; both are flags here rather than cleared lanes.
-  reg  [127:0] latch;
+  wire [127:0] latch;
   reg          latch_valid;
   reg          latch_wide;
   wire         fetch_read = memory & ~wr_in & (lane == 2'd0);
@@ -234,9 +234,13 @@ module reg_if (
         .gclk   (latch_clk)
       );
 
+      reg [31:0] word;
+
       always @(posedge latch_clk) begin
-        latch[32*part +: 32] <= read_data;
+        word <= read_data;
       end
+
+      assign latch[32*part +: 32] = word;
     end
   endgenerate
 
@@ -252,7 +256,7 @@ module reg_if (
 
   // Snapshot of the last read and clear, sent by the PM slice a lane at a
   // time before it ends the command. It reads 0 from a reset until then.
-  reg  [255:0] snapshot;
+  wire [255:0] snapshot;
   reg          snap_valid;
 
   generate
@@ -266,9 +270,13 @@ module reg_if (
         .gclk   (snapshot_clk)
       );
 
+      reg [31:0] word;
+
       always @(posedge snapshot_clk) begin
-        snapshot[32*part +: 32] <= read_data;
+        word <= read_data;
       end
+
+      assign snapshot[32*part +: 32] = word;
     end
   endgenerate
 
@@ -317,13 +325,17 @@ module reg_if (
         .gclk   (stage_clk)
       );
 
+      reg [31:0] word;
+
       always @(posedge stage_clk) begin
         if (!rst_n) begin
-          stage[32*part +: 32] <= 32'd0;
+          word <= 32'd0;
         end else begin
-          stage[32*part +: 32] <= wdata_in;
+          word <= wdata_in;
         end
       end
+
+      assign stage[32*part +: 32] = word;
     end
   endgenerate
 
