@@ -201,7 +201,7 @@ FORCE:
 # a failure, and ends with the count of checks passed and failed.
 
 CI_OUT := $(BUILD)/ci
-CI_SIGNOFF := lock,design,bench
+CI_SIGNOFF := lock,design,bench,mutants
 CI_CHECKS := bench-ohp_port bench-redshank_ohp flow early-ohp_port early-redshank_ohp floorplan floorplan-bad \
   scan scan-bad reset reset-bad bwt-capture bwt-capture-bad
 CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
