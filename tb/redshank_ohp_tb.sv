@@ -82,6 +82,7 @@ module redshank_ohp_tb;
   logic [127:0] alternative_sink [128];
   logic [63:0] alternative_source [128];
   realtime reg_edge_time;
+  int sweep_port = 3;
 
   // Clocks, with a phase of their own each
 
@@ -1054,6 +1055,165 @@ module redshank_ohp_tb;
     if (least < 128.0 * 0.99) fail($sformatf("least delivered rate %0.1f Gb/s, every slot was valid", least));
   endtask
 
+  // Test: the same traffic on every port, for checks that must reach each
+  // port's own copy of the logic
+
+  task automatic test_every_port();
+    ohp_channel_stream rx_a [8];
+    ohp_channel_stream rx_b [8];
+    ohp_channel_stream rx_c [8];
+    ohp_channel_stream tx_a [8];
+    ohp_channel_stream tx_c [8];
+    ohp_channel_stream actions [$];
+    ohp_channel_stream s;
+    int base;
+    int order [13];
+    logic [63:0] tcfg [8];
+    realtime enable_time;
+
+    // channels 60 to 69 on every port, unused by the other runs
+    base = 60;
+    default_traffic();
+    // slot pattern: A is 0, B 1, C 2, and the action channel of level L is L + 3
+    order = '{0, 0, 1, 3, 4, 5, 0, 0, 2, 6, 7, 8, 9};
+    for (int p = 0; p < 8; p++) begin
+      // A back to back with row 2 early. B (row 1) and C (row 2) follow A,
+      // with their overhead on word 1 or 2 of the cell, once A's level
+      // fields differ from the initial ones.
+      rx_a[p] = stream(base, 478 - 48 - (2 * p + 9) % 16, random_policy(30, 30, 150, 100), 0);
+      rx_b[p] = stream(base + 1, 189 + p % 2, random_policy(200, 200, 300, 200), 0);
+      rx_c[p] = stream(base + 2, 429 - p % 2, random_policy(200, 200, 300, 200), 0);
+      tx_a[p] = stream(base, rng.below(956), null, 0);
+      tx_c[p] = stream(base + 2, rng.below(956), null, 0);
+      rxd[p].pattern.delete();
+      foreach (order[k]) begin
+        if (order[k] == 0) rxd[p].pattern.push_back(rx_a[p]);
+        else if (order[k] == 1) rxd[p].pattern.push_back(rx_b[p]);
+        else if (order[k] == 2) rxd[p].pattern.push_back(rx_c[p]);
+        else begin
+          // one channel for each level, whose frame start comes in its second cell
+          s = stream(base + order[k], 948 - (order[k] + p) % 8, null, 0);
+          actions.push_back(s);
+          rxd[p].pattern.push_back(s);
+        end
+      end
+      txd[p].pattern = '{tx_a[p], tx_a[p], tx_a[p], tx_c[p]};
+    end
+
+    // Sink configuration one port at a time, with only that port clocked.
+    // Action channel of level L: TIM and action on L alone.
+    for (int p = 0; p < 8; p++) begin
+      clock_ports(8'(1 << p), 8'h00);
+      sink_config_write(p, base, sink_cfg(7'h7F, (p % 3 == 0) ? 7'b0100100 : 7'h00, 7'h00, 7'h7F, 2'd0, 32'(p)));
+      sink_config_write(p, base + 1, sink_cfg(7'h7F, (p % 3 == 1) ? 7'b1000010 : 7'h00, 7'h00, 7'h00, 2'd0, 32'(p)));
+      sink_config_write(p, base + 2, sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'(p)));
+      for (int level = 0; level < LEVELS; level++)
+        sink_config_write(p, base + 3 + level, sink_cfg(7'h7F, 7'h00, 7'(1 << level), 7'(1 << level), 2'd0, 32'(p)));
+    end
+    // Egress of A inserts one row only at first
+    for (int p = 0; p < 8; p++) begin
+      clock_ports(8'h00, 8'(1 << p));
+      tcfg[p] = source_cfg((p % 2 == 0) ? 7'b1110000 : 7'b0001111, 21'(rng.next()), 6'(p));
+      source_config_write(p, base, tcfg[p]);
+      source_config_write(p, base + 2, source_cfg(7'h7F, 21'(rng.next()), 6'(p + 8)));
+    end
+    clock_ports(8'hFF, 8'hFF);
+    group("configuration");
+
+    enable_time = $realtime;
+    for (int p = 0; p < 8; p++) begin
+      rx_a[p].enabled = 1;
+      rx_b[p].enabled = 1;
+      rx_c[p].enabled = 1;
+      tx_a[p].enabled = 1;
+      tx_c[p].enabled = 1;
+    end
+    foreach (actions[i]) actions[i].enabled = 1;
+
+    // the other row of A joins while its backward word stays the same
+    wait_until(enable_time + 1200.0);
+    for (int p = 0; p < 8; p++) begin
+      tcfg[p][6:0] = (p % 2 == 0) ? 7'h7F : 7'b1110000;
+      source_config_write(p, base, tcfg[p]);
+    end
+    group("configuration in traffic");
+    wait_until(enable_time + 2600.0);
+    for (int p = 0; p < 8; p++) begin
+      rx_a[p].enabled = 0;
+      rx_b[p].enabled = 0;
+      rx_c[p].enabled = 0;
+      tx_a[p].enabled = 0;
+      tx_c[p].enabled = 0;
+    end
+    foreach (actions[i]) actions[i].enabled = 0;
+    #40;
+    for (int p = 0; p < 8; p++) begin
+      check_source_word(p, base);
+      alarm_check(p);
+    end
+    group("egress state and alarms");
+
+    // state words of B and C, each port clocked alone
+    for (int p = 0; p < 8; p++) begin
+      clock_ports(8'(1 << p), 8'h00);
+      check_sink_state(p, base + 1);
+      check_sink_state(p, base + 2);
+    end
+    clock_ports(8'hFF, 8'hFF);
+    group("sink state");
+
+    ready_timing();
+    group("ready after resets");
+  endtask
+
+  // Both resets of every port at once. STATUS must not show a domain ready
+  // before its clear (rx, 128 cycles) or its settling (tx, 32 cycles) is over.
+  task automatic ready_timing();
+    logic [31:0] data;
+    realtime start;
+    realtime rx_release [8];
+    realtime tx_release [8];
+    bit rx_seen [8];
+    bit tx_seen [8];
+
+    for (int p = 0; p < 8; p++) begin
+      rx_reset_on(p);
+      tx_reset_on(p);
+    end
+    #30;
+    start = $realtime;
+    for (int p = 0; p < 8; p++) begin
+      fork
+        automatic int q = p;
+        rx_reset_off(q);
+        tx_reset_off(q);
+      join_none
+    end
+    // the release in rx_reset_off and tx_reset_off is 16 cycles on
+    for (int p = 0; p < 8; p++) begin
+      rx_release[p] = start + 16.0 * (rx_high[p] + rx_low[p]);
+      tx_release[p] = start + 16.0 * (tx_high[p] + tx_low[p]);
+      rx_seen[p] = 0;
+      tx_seen[p] = 0;
+    end
+    while ($realtime < start + 260.0) begin
+      reg_read(16'h0001, data);
+      checks++;
+      for (int p = 0; p < 8; p++) begin
+        if (data[8 + p] && acc_ack < rx_release[p] + 128.0 * (rx_high[p] + rx_low[p]))
+          fail($sformatf("port %0d rx ready %0.1f ns after release, before its clear ended", p, acc_ack - rx_release[p]));
+        if (data[16 + p] && acc_ack < tx_release[p] + 32.0 * (tx_high[p] + tx_low[p]))
+          fail($sformatf("port %0d tx ready %0.1f ns after release, before 32 cycles", p, acc_ack - tx_release[p]));
+        rx_seen[p] |= data[8 + p];
+        tx_seen[p] |= data[16 + p];
+      end
+    end
+    for (int p = 0; p < 8; p++)
+      if (!rx_seen[p] || !tx_seen[p]) fail($sformatf("port %0d not ready 260 ns after its resets", p));
+    wait_ready(ready_mask);
+    status_clear();
+  endtask
+
   // Test: context loop with one channel in every slot
 
   task automatic test_context_loop();
@@ -1321,6 +1481,7 @@ module redshank_ohp_tb;
     logic [31:0] data;
     realtime enable_time;
     int next_read;
+    logic [31:0] high_water;
 
     clock_ports(8'h03, 8'h00);
     pm_delay_max_ns = 3000.0;
@@ -1388,6 +1549,34 @@ module redshank_ohp_tb;
     pm_read(0, 3, 8'hFF);
     pm_read(1, 77, 8'hFF);
     group("channels 80 to 127");
+
+    // Queue overflow: an aligned burst of 80 records on port 0 while the
+    // banks clear after a reg_clk reset. The records wait in the queue, so
+    // each one either raises the high-water mark or is counted as lost.
+    clock_ports(8'h01, 8'h00);
+    streams.delete();
+    rxd[0].pattern.delete();
+    for (int c = 0; c < 80; c++) begin
+      streams.push_back(stream(c, 478 - 4, policy, 0));
+      rxd[0].pattern.push_back(streams[c]);
+    end
+    #100;
+    reg_write(port_addr(0, 16'h801), 32'h0);
+    reg_write(port_addr(0, 16'h802), 32'h0);
+    reg_reset_on();
+    #20;
+    reg_reset_off();
+    next_read = (rxd[0].slot_index + 2) % 80;
+    foreach (streams[i]) streams[i].enabled = 1;
+    wait_until(reg_release_time + pm_clear_ns + 100.0);
+    reg_read(port_addr(0, 16'h801), data);
+    reg_read(port_addr(0, 16'h802), high_water);
+    $display("PM queue overflow on port 0: %0d lost, high-water mark %0d", data, high_water);
+    checks++;
+    if (data == 0 || data + high_water != 80)
+      fail($sformatf("port 0 lost %0d records with a high-water mark of %0d, 80 in the burst", data, high_water));
+    pm_read(0, next_read, 8'h87);
+    group("PM queue overflow");
   endtask
 
   // Test: PM seconds, with reads early and late after each tick
@@ -1703,7 +1892,7 @@ module redshank_ohp_tb;
     if (without_effect) status_clear();
   endtask
 
-  // Sweep of one domain's reset over a read and a write of port 3
+  // Sweep of one domain's reset over a read and a write of the sweep port
   task automatic reset_sweep(input int domain);
     logic [31:0] data;
     logic [31:0] expected;
@@ -1726,10 +1915,10 @@ module redshank_ohp_tb;
         next_word = 64 + (k + 1) % 16;
         if (kind == 1 && !tx_side)
           for (int lane = 0; lane < 3; lane++)
-            stage_lane(3, 8 * word, lane, rxc[3].config_of(word)[32 * lane +: 32] ^ (lane == 0 ? 32'h0000_0F00 : 32'h0));
-        if (kind == 1 && tx_side) stage_lane(3, 16'h400 + 4 * word, 0, txc[3].config_of(word)[31:0] ^ 32'h0000_0F00);
+            stage_lane(sweep_port, 8 * word, lane, rxc[sweep_port].config_of(word)[32 * lane +: 32] ^ (lane == 0 ? 32'h0000_0F00 : 32'h0));
+        if (kind == 1 && tx_side) stage_lane(sweep_port, 16'h400 + 4 * word, 0, txc[sweep_port].config_of(word)[31:0] ^ 32'h0000_0F00);
         status_clear();
-        cut_access(kind, 3, tx_side, word, k, domain);
+        cut_access(kind, sweep_port, tx_side, word, k, domain);
 
         if (domain == 2) begin
           // the host drops its request with the reset; an answered access acted
@@ -1742,16 +1931,16 @@ module redshank_ohp_tb;
           #40;
           judge(kind, $sformatf("%s k=%0d", name, k), cut_data, cut_expected, without_effect, status);
           checks++;
-          if (status[8 + 8 * domain + 3] !== 1'b0)
-            fail($sformatf("%s k=%0d: port 3 reported ready in reset (STATUS %08h)", name, k, status));
+          if (status[8 + 8 * domain + sweep_port] !== 1'b0)
+            fail($sformatf("%s k=%0d: port %0d reported ready in reset (STATUS %08h)", name, k, sweep_port, status));
           if (kind == 1) maybe_written(tx_side, word, k, !without_effect);
-          if (domain == 0) rx_reset_off(3);
-          else tx_reset_off(3);
+          if (domain == 0) rx_reset_off(sweep_port);
+          else tx_reset_off(sweep_port);
         end
 
         // an access in the first reg_clk cycle after the reset ends
-        expected = tx_side ? txc[3].config_of(next_word)[31:0] : rxc[3].config_of(next_word)[31:0];
-        mgmt_access(0, port_addr(3, tx_side ? 16'h400 + 4 * next_word : 8 * next_word), 32'h0, data);
+        expected = tx_side ? txc[sweep_port].config_of(next_word)[31:0] : rxc[sweep_port].config_of(next_word)[31:0];
+        mgmt_access(0, port_addr(sweep_port, tx_side ? 16'h400 + 4 * next_word : 8 * next_word), 32'h0, data);
         first_req = acc_req;
         first_ack = acc_ack;
         if (!ambiguous[next_word])
@@ -1767,8 +1956,8 @@ module redshank_ohp_tb;
     #100;
     for (int w = 64; w < 80; w++) begin
       if (ambiguous[w]) resolve_word(tx_side, w);
-      else if (tx_side) check_source_word(3, w);
-      else check_sink_lane0(3, w);
+      else if (tx_side) check_source_word(sweep_port, w);
+      else check_sink_lane0(sweep_port, w);
     end
     group("no late writes");
   endtask
@@ -1780,11 +1969,11 @@ module redshank_ohp_tb;
     if (tx_side) begin
       tcfg = {32'hC0DE_0000 + k, stage[0]} & SOURCE_CONFIG_MASK;
       alternative_source[word] = tcfg;
-      if (acted) txc[3].set_config(word, tcfg);
+      if (acted) txc[sweep_port].set_config(word, tcfg);
     end else begin
       cfg = {32'hC0DE_0000 + k, stage[2], stage[1], stage[0]};
       alternative_sink[word] = cfg;
-      if (acted) rxc[3].set_config(word, cfg);
+      if (acted) rxc[sweep_port].set_config(word, cfg);
     end
     ambiguous[word] = !acted;
   endtask
@@ -1794,21 +1983,21 @@ module redshank_ohp_tb;
     realtime lo;
     realtime hi;
     if (tx_side) begin
-      read_wide(3, 16'h400 + 4 * word, 2, value, lo, hi);
-      if ((value[63:0] & SOURCE_CONFIG_MASK) === alternative_source[word]) txc[3].set_config(word, alternative_source[word]);
-      else if ((value[63:0] & SOURCE_CONFIG_MASK) !== txc[3].config_of(word))
+      read_wide(sweep_port, 16'h400 + 4 * word, 2, value, lo, hi);
+      if ((value[63:0] & SOURCE_CONFIG_MASK) === alternative_source[word]) txc[sweep_port].set_config(word, alternative_source[word]);
+      else if ((value[63:0] & SOURCE_CONFIG_MASK) !== txc[sweep_port].config_of(word))
         fail($sformatf("source word %0d after a cut write: %016h, neither old nor new", word, value[63:0]));
     end else begin
-      read_wide(3, 8 * word, 1, value, lo, hi);
-      if (value[31:0] === alternative_sink[word][31:0]) rxc[3].set_config(word, alternative_sink[word]);
-      else if (value[31:0] !== rxc[3].config_of(word)[31:0])
+      read_wide(sweep_port, 8 * word, 1, value, lo, hi);
+      if (value[31:0] === alternative_sink[word][31:0]) rxc[sweep_port].set_config(word, alternative_sink[word]);
+      else if (value[31:0] !== rxc[sweep_port].config_of(word)[31:0])
         fail($sformatf("sink word %0d after a cut write: lane 0 %08h, neither old nor new", word, value[31:0]));
     end
     checks++;
     ambiguous[word] = 0;
   endtask
 
-  // traffic on ports 3 and 4 and the sixteen target words of port 3
+  // traffic on the given ports and the sixteen target words of the sweep port
   task automatic reset_setup(input bit tx_side, input logic [7:0] ports, output ohp_channel_stream rx_streams [8],
                              output int chan [8]);
     ohp_channel_stream tx_stream;
@@ -1816,7 +2005,7 @@ module redshank_ohp_tb;
     default_traffic();
     for (int p = 3; p < 8; p++) begin
       if (!ports[p]) continue;
-      chan[p] = 4 + 9 * p;
+      chan[p] = (4 + 9 * p) % 60;
       rx_streams[p] = stream(chan[p], 478 - 60 * p, random_policy(100, 100, 300, 200), 0);
       tx_stream = stream(chan[p], rng.below(956), null, 0);
       rxd[p].pattern = '{rx_streams[p], rx_filler[p]};
@@ -1828,8 +2017,8 @@ module redshank_ohp_tb;
     end
     // target words with a lane 0 of their own, so that a stale answer shows
     for (int w = 64; w < 80; w++) begin
-      if (tx_side) source_config_write(3, w, source_cfg(7'(w), 21'(w * 1117), 6'(w)));
-      else sink_config_write(3, w, {32'hA000_0000 + w, 32'hC3A5_9617, 32'h5A3C_0F96, {8'(w), 8'(~w), 8'(3 * w), 8'(7 * w)}});
+      if (tx_side) source_config_write(sweep_port, w, source_cfg(7'(w), 21'(w * 1117), 6'(w)));
+      else sink_config_write(sweep_port, w, {32'hA000_0000 + w, 32'hC3A5_9617, 32'h5A3C_0F96, {8'(w), 8'(~w), 8'(3 * w), 8'(7 * w)}});
       ambiguous[w] = 0;
     end
     group("configuration");
@@ -1872,11 +2061,12 @@ module redshank_ohp_tb;
   task automatic test_tx_reset();
     ohp_channel_stream rx_streams [8];
     int chan [8];
-    reset_setup(1, 8'h18, rx_streams, chan);
+    sweep_port = 5;
+    reset_setup(1, 8'h30, rx_streams, chan);
     reset_sweep(1);
-    counter_check(3, 16'hC00);
-    for (int p = 3; p < 5; p++) check_source_word(p, chan[p]);
-    for (int p = 3; p < 5; p++) pm_read(p, chan[p], 8'hFF);
+    counter_check(5, 16'hC00);
+    for (int p = 4; p < 6; p++) check_source_word(p, chan[p]);
+    for (int p = 4; p < 6; p++) pm_read(p, chan[p], 8'hFF);
     group("after the resets");
   endtask
 
@@ -1884,6 +2074,7 @@ module redshank_ohp_tb;
     ohp_channel_stream rx_streams [8];
     int chan [8];
     logic [31:0] data;
+    sweep_port = 7;
     reset_setup(0, 8'h98, rx_streams, chan);
     irq_masked_off = 0;
     for (int p = 0; p < 8; p++) reg_write(16'h0020 + 16'(p), 32'h0000_0101);
@@ -2007,7 +2198,11 @@ module redshank_ohp_tb;
       "tx_reset": test_tx_reset();
       "reg_reset": test_reg_reset();
       "registers": test_registers();
-      "context_loop": test_context_loop();
+      // the checks on every port share the context loop's run
+      "context_loop": begin
+        test_context_loop();
+        test_every_port();
+      end
       "source_write": test_source_write();
       "backward_collision": test_backward_collision();
       "pm_burst": test_pm_burst();
