@@ -12,6 +12,9 @@ SYNTH_EFFORT ?= medium
 # layout: one stage script a call, on the flow's own hooks
 PNR       = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
+PNR_HOOKS_redshank_ohp = $(CURDIR)/tools/pnr_hooks_top.tcl
+# hooks of a level: its own file where it has one
+pnr_hooks = $(or $(PNR_HOOKS_$(1)),$(PNR_HOOKS))
 
 # the router's warnings on a constraint whose objects or paths are not found
 UNMATCHED_SDC = STA-036[0-9]|STA-0471|STA-1551
@@ -25,7 +28,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 # equivalence of a placed netlist with the RTL
 EQUIV = tools/equiv.sh
 
-TOOL_FILES = $(SYNTH_SCRIPT) $(PNR_HOOKS) $(EQUIV) tools/tools.mk
+TOOL_FILES = $(SYNTH_SCRIPT) $(PNR_HOOKS) $(PNR_HOOKS_redshank_ohp) $(EQUIV) tools/tools.mk
 
 # four-state simulation of a netlist with the kit's cell models, for the scan and reset checks
 NETLIST_SIM = tools/netlist_sim.sh
