@@ -1,7 +1,7 @@
 # Redshank-OHP: synthesis and layout of the port partition and the top
 #
 #   make ohp_port-synth | ohp_port-floorplan | ohp_port-place | ohp_port-route | ohp_port-views
-#   make redshank_ohp-synth | redshank_ohp-floorplan | redshank_ohp-place
+#   make redshank_ohp-synth | redshank_ohp-floorplan | redshank_ohp-place | redshank_ohp-route
 #   make ohp_port-picture | redshank_ohp-picture
 #   make ci-flow
 #
@@ -36,8 +36,11 @@ redshank_ohp_RTL := $(RTL)
 redshank_ohp_BLACKBOX := ohp_port
 redshank_ohp_PARAMS :=
 redshank_ohp_STAGES := floorplan macros pins pdn scan_swap global_place scan_stitch detail_place route_report
-redshank_ohp_BLOCK := $(BUILD)/ohp_port/ohp_port.lef $(BUILD)/ohp_port/ohp_port_ss.lib
+redshank_ohp_CLOSE_STAGES := clock_tree timing_repair global_route detail_route fill final
+redshank_ohp_BLOCK := $(BUILD)/ohp_port/ohp_port.lef $(BUILD)/ohp_port/ohp_port_ss.lib $(BUILD)/ohp_port/ohp_port_ff.lib
 redshank_ohp_macros_DEPS := flow/redshank_ohp/clock.tcl
+redshank_ohp_clock_tree_DEPS := flow/redshank_ohp/clock.tcl
+redshank_ohp_global_route_DEPS := flow/redshank_ohp/clock.tcl flow/redshank_ohp/trunk.tcl
 
 # stage scripts: the level's own, else the shared one
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/lib/$(2).tcl)
@@ -70,7 +73,7 @@ define stamp
 endef
 
 run_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(call sdc,$(1)) SHIFT_SDC=$(call shift_sdc,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v \
-	PNR_HOOKS=$(PNR_HOOKS) $(if $(filter redshank_ohp,$(1)),BLOCK_LEFS=$(word 1,$(redshank_ohp_BLOCK)) BLOCK_LIBS=$(word 2,$(redshank_ohp_BLOCK)))
+	PNR_HOOKS=$(call pnr_hooks,$(1)) $(if $(filter redshank_ohp,$(1)),BLOCK_LEFS=$(word 1,$(redshank_ohp_BLOCK)) BLOCK_LIBS=$(word 2,$(redshank_ohp_BLOCK)) BLOCK_GDS=$(BUILD)/ohp_port/final.gds)
 
 # synthesis of a level
 define synth_rules
@@ -94,7 +97,7 @@ endef
 # one layout stage: $(1) level, $(2) stage, $(3) the file that it starts from
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: SETTINGS = $(1) $(2)
-$(BUILD)/$(1)/$(2).sum: $(call stage_script,$(1),$(2)) $(3) $($(1)_$(2)_DEPS) flow/$(1)/setup.tcl $(FLOW_LIB) $(call sdc,$(1)) $(PNR_HOOKS) $(if $(filter redshank_ohp,$(1)),$(redshank_ohp_BLOCK)) FORCE
+$(BUILD)/$(1)/$(2).sum: $(call stage_script,$(1),$(2)) $(3) $($(1)_$(2)_DEPS) flow/$(1)/setup.tcl $(FLOW_LIB) $(call sdc,$(1)) $(PNR_HOOKS) $(PNR_HOOKS_$(1)) $(if $(filter redshank_ohp,$(1)),$(redshank_ohp_BLOCK)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(out_$(2)): $(BUILD)/$(1)/$(2).sum
@@ -149,6 +152,30 @@ $(PART)/reports/route.png: $(PART)/final.def flow/lib/picture.tcl
 
 ohp_port-route: $(PART)/final.gds $(PART)/reports/route.png
 
+# The routed top: the GDS with the partitions' and the cells' layouts merged
+# in, and a picture
+TOP = $(BUILD)/redshank_ohp
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.stream: $(TOP)/final.odb ;
+
+$(TOP)/gds.sum: SETTINGS = gds
+$(TOP)/gds.sum: flow/lib/stream.py $(TOP)/final.def $(TOP)/final.stream $(PART)/final.gds FORCE
+	$(stamp)
+
+$(TOP)/final.gds: $(TOP)/gds.sum
+	@echo "redshank_ohp: gds"
+	@$(PIN) klayout -zz -rd layout_def=$(TOP)/final.def -rd listing=$(TOP)/final.stream -rd gds_out=$@ \
+	  -r flow/lib/stream.py > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; exit 1)
+	@tail -1 $(TOP)/logs/gds.log
+
+$(TOP)/reports/route.png: $(TOP)/final.def flow/lib/picture.tcl
+	@mkdir -p $(dir $@)
+	@$(call run_env,redshank_ohp) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=2400 PICTURE_NETS=1 \
+	  $(VIEWER) flow/lib/picture.tcl > $(TOP)/logs/route_picture.log 2>&1 || (tail -10 $(TOP)/logs/route_picture.log; exit 1)
+	@echo "redshank_ohp: $@"
+
+redshank_ohp-route: $(TOP)/final.gds $(TOP)/reports/route.png
+
 # Views for the top, from the routed partition: the abstract and the views'
 # constraints, then Liberty and SPEF of each corner in a session of its own
 VIEW_CORNERS := ss tt ff
@@ -194,7 +221,7 @@ ci-flow: $(BUILD)/ohp_port/8_stitch.odb
 	exit $$failed
 
 FORCE:
-.PHONY: FORCE ci-flow ohp_port-route ohp_port-views ohp_port-abstract
+.PHONY: FORCE ci-flow ohp_port-route ohp_port-views ohp_port-abstract redshank_ohp-route
 
 # ---------------------------------------------------------------------------
 # Continuous integration: make ci runs every check of a landing, goes on past

@@ -36,3 +36,17 @@ r15,2026-12-20,ohp_port,global_route,0.003,0.000,0.005,0,,3758.7,20648,aacc1f9,M
 r15,2026-12-20,ohp_port,detail_route,0.001,0.000,0.007,0,0,3781.5,20947,aacc1f9,after fill and final; hold cells 254.9 um2 (6.7%); skew 19.5 ps; insertion 203 ps
 r15,2026-12-20,ohp_port,signoff,0.021,,0.008,,0,3781.5,20947,aacc1f9,timing+layout: 13 of 13 pass; latency 197 ps; skew 36 ps; port skew 20 ps; IR 0.30%; 10.8 mW; utilization 67.6%
 r15,2026-12-20,ohp_port,signoff_decks,,,,,0,3781.5,20947,aacc1f9,drc and lvs on final.gds: both pass; 16384 markers in rules that stock blocks break (36 of 75 windows)
+r16,2026-12-20,ohp_port,detail_place,0.116,0.000,-0.002,,,3441.2,17158,619268e,outline 48.096 x 141.504 from the routed area of r15 over 0.58; edge pins on M5
+r16,2026-12-20,ohp_port,timing_repair,0.010,0.000,0.005,,,3746.8,20071,619268e,hold cells 5.4%; skew 12 ps
+r16,2026-12-20,ohp_port,detail_route,0.013,0.000,0.006,0,0,3782.1,20584,619268e,after fill and final; hold cells 6.2%; utilization 57.3% by the layout check; placed 51.4% fails the CI floorplan check
+r17,2026-12-20,redshank_ohp,clock_tree,0.177,0.000,-0.064,,,4551.0,35708,619268e,17 trees from the muxes and the scan_clk trunk; PM banks on reg_clk leaves; reg_clk insertion 620-681 ps
+r17,2026-12-20,redshank_ohp,timing_repair,0.156,0.000,0.013,,,4708.2,38444,619268e,hold cells 5.9%
+r17,2026-12-20,redshank_ohp,global_route,0.125,0.000,0.010,144,,6169.7,57941,619268e,stopped: 10401 buffers against switching neighbours and 9026 hold cells (14.5%)
+r18,2026-12-20,redshank_ohp,timing_repair,0.157,0.000,0.008,,,4613.1,37827,619268e,cures off from the trees on; hold cells 6.8%; reg_clk insertion 634-723 ps; skew 89 ps
+r18,2026-12-20,redshank_ohp,global_route,0.155,0.000,0.007,124,,5156.5,45639,619268e,38 delay cells on the scan_clk trunk; hold cells 16.5% over the 10% budget; reg_clk skew 131 ps
+r18,2026-12-20,redshank_ohp,detail_route,,,,,2542,5156.5,45639,619268e,does not close: M4 at the column macros' pins beside their supply stripes; no final database
+r16,2026-12-20,ohp_port,signoff,0.022,,0.006,,0,3782.1,20584,619268e,timing+layout: 11 of 13 pass; utilization 57.9%; power and ir failed on nets named like ports in the DEF
+r16,2026-12-20,ohp_port,signoff_power,,,,,,3782.1,20584,619268e,power+ir after the rename: both pass; 10.8 mW; IR 0.43%; workload passes on the final netlist
+r19,2026-12-20,redshank_ohp,global_route,0.131,0.000,-0.003,93,,5510.4,49573,619268e,memory abstracts pulled back 0.2 um at the pin edge; 36 delay cells on the trunk; hold cells 17.2%
+r19,2026-12-20,redshank_ohp,detail_route,0.098,0.000,0.005,0,2213,5699.4,51967,619268e,after fill and final; hold cells 20.0%; reg_clk skew 102 ps and insertion 671 ps; scan_out_32/33 slew over limit
+r19,2026-12-20,redshank_ohp,signoff,-0.203,,-0.217,,,5699.4,51967,619268e,timing+layout stopped at the hard stop: placement grid power ir macros parasitics corners pass; routing fails: 1783 M4 and 430 V4 shorts to memory supply (pulled-back abstracts, taken out again); electrical fails on scan_out_32/33; slack fails on framer and fabric ports

@@ -1,10 +1,11 @@
 # Floorplan and scan checks of a placed partition and of the strip (PARTITION_DEF, TOP_DEF, FLOORPLAN_OVERRIDES)
 
 # Targets
-# The partition's cells, taps aside, fill 58% of its core. We allow 4 points
-# either way, because the clock tree and hold repair still add cells after
-# the placement that CI checks.
-set utilization_target 0.58
+# The routed partition's cells fill 58% of its core. CI checks the placement,
+# before the clock trees, repair and hold cells, which grew the cells from
+# 3,450.9 to 3,781.5 um2 in run r15, so the placed target is 58% scaled by
+# that growth. We allow 4 points either way.
+set utilization_target [expr {0.58 * 3450.9 / 3781.5}]
 set utilization_tolerance 0.04
 set channel_limit 12.0
 set partition_top_layer 6
@@ -339,7 +340,7 @@ if {$partition_def eq "" || ![file exists $partition_def]} {
   set utilization [expr {$cell_area / $core_area}]
   set problems {}
   if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    lappend problems [format "%.1f%% of the core, outside %.0f%% +/- %.0f" [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+    lappend problems [format "%.1f%% of the core, outside %.1f%% +/- %.0f" [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
   }
   if {$unplaced} {
     lappend problems "$unplaced cells not placed"

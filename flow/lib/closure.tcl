@@ -44,7 +44,7 @@ proc load_scenes {stage} {
   set libs {}
   set read {}
   foreach {corner grade} $::scene_corners {
-    dict set libs $corner [concat [cell_libraries $grade] [macro_libraries]]
+    dict set libs $corner [concat [cell_libraries $grade] [macro_libraries $grade]]
     foreach lib [dict get $libs $corner] {
       if {$lib ni $read} {
         read_liberty $lib
@@ -78,6 +78,12 @@ proc load_scenes {stage} {
 # first; at those, setup at SS leaves room only for buffers, whose delay grows
 # less than a delay cell's from FF to SS. Buffers then mend the narrow ports.
 proc repair_hold {margin narrow_ports} {
+  if {![llength $narrow_ports]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells $::hold_cells]
+    return
+  }
   set narrow [get_ports $narrow_ports]
   foreach mode $::modes {
     set_mode $mode

@@ -5,17 +5,34 @@ source [file join $flow_dir lib report.tcl]
 source [file join $flow_dir lib closure.tcl]
 load_scenes 15_fill
 
+# A net that bears a port's name without being the port's own net would read
+# as the port's net in a netlist or SPEF written beside the DEF, and sign-off
+# then joins the two. Such nets are renamed first.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename [string map {[ _ ] {}} [$bterm getName]]_inner
+  }
+}
+
 # written ahead of extraction, which drops the router's patches
 save_stage final
 write_verilog -remove_cells [concat $fill_cells $tap_master] [stage_file final v]
 
 # what the stream merges into the DEF, for the GDS step
 set out [open [stage_file final stream] w]
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  puts $out "lef $lef"
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] {
+  puts $out "lef [file normalize $lef]"
 }
 foreach gds $cell_gds {
   puts $out "gds $gds"
+}
+if {[info exists ::env(BLOCK_GDS)]} {
+  foreach gds $::env(BLOCK_GDS) {
+    puts $out "block [file normalize $gds]"
+  }
 }
 puts $out "allow_empty $gds_allow_empty"
 puts $out "tech $layer_map_tech"

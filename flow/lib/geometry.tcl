@@ -21,12 +21,11 @@ namespace eval fp {
   variable column_height 139.2
   variable column_width 16.72
 
-  # partition: as tall as the column with a margin at both ends, and as wide
-  # as its placed cell area over the partition utilization needs
+  # partition: as tall as the column with a margin at both ends; its width
+  # follows from the routed area below
   variable column_offset 1.152
   variable part_height [expr {$column_height + 2 * $column_offset}]
-  variable utilization 0.58
-  variable part_width 41.328
+  variable part_margin 0.54
 
   # channels and bands of the top
   variable die_margin 2.16
@@ -45,6 +44,35 @@ namespace eval fp {
 
 proc fp::snap {value grid} {
   return [expr {round(ceil($value / $grid - 1e-9)) * $grid}]
+}
+
+# Partition width: the routed cells and taps over the partition utilization,
+# across the core's height. The clock trees, repair and hold cells grow the
+# placed area by about 11%, so the width comes from the routed area of run r15
+# (cells 3,781.5 um2 and taps 38.0 um2 in an outline of 41.328 um, which
+# ended at 67.6%) rather than from the placed area.
+namespace eval fp {
+  variable utilization 0.58
+  variable routed_area [expr {3781.5 + 38.0}]
+  variable part_core_height [expr {$part_height - 2 * $part_margin}]
+  variable part_width [fp::snap [expr {$routed_area / $utilization / $part_core_height + 2 * $part_margin}] $x_grid]
+}
+
+# The top takes the width of the partition's abstract, so that its slots
+# always match the partition that was built.
+proc fp::follow_partition {lef} {
+  variable part_width
+  variable part_height
+  set in [open $lef]
+  set text [read $in]
+  close $in
+  if {![regexp {MACRO\s+ohp_port\s.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "no size of ohp_port in $lef"
+  }
+  if {abs($height - $part_height) > 0.001} {
+    error "partition height $height um in $lef, not $part_height"
+  }
+  set part_width $width
 }
 
 # partition origin in the top, ports 0 to 7: {x y orientation}

@@ -84,7 +84,8 @@ proc free_track {coordinates want used_name layer} {
   error "no free track on $layer"
 }
 
-# One pin on the south or north edge, on the free track of its layer nearest x.
+# One pin on the south or north edge, on the free track of its layer nearest x;
+# each edge keeps its own record of the tracks taken.
 proc place_edge_pin {edge name layer x} {
   global pin_tracks pin_used
   set die [[ord::get_db_block] getDieArea]
@@ -93,8 +94,8 @@ proc place_edge_pin {edge name layer x} {
   if {![info exists pin_tracks($layer)]} {
     set pin_tracks($layer) [track_coordinates $layer]
   }
-  set track [free_track $pin_tracks($layer) [expr {round($x * $dbu)}] pin_used $layer]
-  set pin_used($layer,$track) 1
+  set track [free_track $pin_tracks($layer) [expr {round($x * $dbu)}] pin_used $edge,$layer]
+  set pin_used($edge,$layer,$track) 1
   place_pin -pin_name $name -layer $layer -location [list [expr {double($track) / $dbu}] $y] -force_to_die_boundary
 }
 

@@ -10,7 +10,8 @@ proc buffer_master_of {inst} {
 }
 
 # ports whose net reaches a cell other than a buffer or an inverter; clock
-# ports are left to the tree
+# ports are left to the tree. A buffer that placement already put on a port
+# is kept from the repairs, which would otherwise take it out again.
 proc bare_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -24,11 +25,17 @@ proc bare_ports {} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
       continue
     }
+    set buffers {}
     foreach iterm [$net getITerms] {
       if {![buffer_master_of [$iterm getInst]]} {
         lappend bare $bterm
+        set buffers {}
         break
       }
+      lappend buffers [$iterm getInst]
+    }
+    foreach buffer $buffers {
+      $buffer setDoNotTouch 1
     }
   }
   return $bare

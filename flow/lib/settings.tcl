@@ -46,12 +46,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
 
 # the memories have a typical view only, which serves every corner
-proc macro_libraries {} {
+proc macro_libraries {{grade SS}} {
   set libs {}
   foreach master $::macro_masters {
     lappend libs $::platform/lib/NLDM/$master.lib
   }
-  return [concat $libs [extra_libraries]]
+  return [concat $libs [extra_libraries $grade]]
 }
 
 proc read_libraries {} {
@@ -60,12 +60,14 @@ proc read_libraries {} {
   }
 }
 
-# the partition's timing view, where the top has one
-proc extra_libraries {} {
-  if {[info exists ::env(BLOCK_LIBS)]} {
-    return $::env(BLOCK_LIBS)
+# the partition's timing view of the corner, where the top has one; BLOCK_LIBS
+# names the slow view, and the others lie beside it
+proc extra_libraries {{grade SS}} {
+  if {![info exists ::env(BLOCK_LIBS)]} {
+    return {}
   }
-  return {}
+  set corner [string tolower $grade]
+  return [lmap lib $::env(BLOCK_LIBS) {regsub {_ss\.lib$} $lib _$corner.lib}]
 }
 
 proc read_lefs {} {

@@ -6,8 +6,8 @@ import sys
 import pya
 
 # layout_def, listing and gds_out are given by klayout's -rd options; the
-# listing holds one "kind path" a line: lef, gds, allow_empty and tech
-listed = {"lef": [], "gds": [], "allow_empty": [], "tech": []}
+# listing holds one "kind path" a line: lef, gds, block, allow_empty and tech
+listed = {"lef": [], "gds": [], "block": [], "allow_empty": [], "tech": []}
 with open(listing) as lines:
     for line in lines:
         if line.strip():
@@ -31,6 +31,13 @@ design = layout.top_cell()
 
 for gds in listed["gds"]:
     layout.read(gds)
+
+# A hardened block's GDS brings its own copies of the cells, which are
+# skipped; only the block itself is taken from it.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for gds in listed["block"]:
+    layout.read(gds, block_options)
 
 # library cells that the design does not place
 for cell in list(layout.top_cells()):

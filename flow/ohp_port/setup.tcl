@@ -9,10 +9,12 @@ set clock_layers M4-M6
 # outline from the shared floorplan, core a few rows in
 set die_width $fp::part_width
 set die_height $fp::part_height
-set core_margin 0.54
+set core_margin $fp::part_margin
 
-# pins: fabric and register side north, framer side south, memories east
-set edge_layers {M5 M3}
+# pins: fabric and register side north, framer side south, memories east.
+# The edge pins are all on M5: mirrored at the top, a partition's M3 pins
+# would stand 6 nm off the top's M3 tracks wherever its M5 pins meet theirs.
+set edge_layers {M5}
 set memory_layer M4
 
 # four chains, two in each tree, on scan_in[k] and scan_out[k]

@@ -72,3 +72,123 @@ proc place_clock_muxes {} {
     puts "clock mux of $clock at [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]"
   }
 }
+
+# buffers that repair put on a net and on the nets that they drive
+proc scan_clock_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found [$inst getName]
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found {*}[scan_clock_buffers [$out getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# takes the given clock pin of every instance of a master off its net: {inst net ...}
+proc detach_clock_pins {master pin} {
+  set detached {}
+  foreach inst [instances_of $master] {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    lappend detached $inst $net
+  }
+  return $detached
+}
+
+# the leaf net of a built tree, one that drives registers alone, whose driver lies nearest the pin
+proc nearest_leaf_net {root pin} {
+  lassign [box_centre [[$pin getInst] getBBox]] px py
+  set best {}
+  set best_distance {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set drives_register 0
+    set drives_buffer 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        set drives_register 1
+      } elseif {[string match BUF* [$master getName]]} {
+        set drives_buffer 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+    if {!$drives_register || $drives_buffer} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [box_centre [[$iterm getInst] getBBox]] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no register leaf under [$root getName]"
+  }
+  return $best
+}
+
+# rising clock arrival at a pin in ps, midway between early and late, per scene
+proc pin_clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set found {}
+  foreach {all early late} [regexp -all -inline {\^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    lappend found [expr {($early + $late) / 2.0}]
+  }
+  return [lindex $found 0]
+}
+
+# clock arrival at the partitions' clock pins and at the memories' clock pins
+proc report_macro_arrivals {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    foreach {corner grade} [lrange $::scene_corners 0 1] {
+      set scene [scene_name $mode $corner]
+      foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set name [[$iterm getMTerm] getName]
+          if {![regexp {^(rx_clk|tx_clk|clk|wclk|rclk)$} $name]} {
+            continue
+          }
+          set pin [$inst getName]/$name
+          puts "macro clock $scene [$master getName] $pin [pin_clock_arrival [get_pins $pin] $scene]"
+        }
+      }
+    }
+  }
+  set_mode [lindex $modes 0]
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] .. lib settings.tcl]
 set top redshank_ohp
 set signal_layers M2-M7
 set clock_layers M4-M7
+if {[info exists ::env(BLOCK_LEFS)]} {
+  fp::follow_partition [lindex $::env(BLOCK_LEFS) 0]
+}
 lassign [fp::die] die_width die_height
 
 # framer and fabric pins over their partition, on the partition pin's layer
@@ -24,3 +27,17 @@ set scan_enable_port scan_en
 set macro_halo {1.08 0.54}
 set place_density 0.60
 set route_adjustment 0.25
+
+# clock trees: skew within the 100 ps of a domain, with room for routing
+set clock_max_skew 50
+set scan_clock_port scan_clk
+
+# slew limits keep 15% in hand for the wires that routing adds
+set slew_margin 15
+
+# repair margins after the trees
+set setup_margin 5
+set hold_margin 5
+
+# no port of the top sits in a window as narrow as the partition's memory pins
+set narrow_hold_ports {}
