@@ -50,3 +50,4 @@ r16,2026-12-20,ohp_port,signoff_power,,,,,,3782.1,20584,619268e,power+ir after t
 r19,2026-12-20,redshank_ohp,global_route,0.131,0.000,-0.003,93,,5510.4,49573,619268e,memory abstracts pulled back 0.2 um at the pin edge; 36 delay cells on the trunk; hold cells 17.2%
 r19,2026-12-20,redshank_ohp,detail_route,0.098,0.000,0.005,0,2213,5699.4,51967,619268e,after fill and final; hold cells 20.0%; reg_clk skew 102 ps and insertion 671 ps; scan_out_32/33 slew over limit
 r19,2026-12-20,redshank_ohp,signoff,-0.203,,-0.217,,,5699.4,51967,619268e,timing+layout stopped at the hard stop: placement grid power ir macros parasitics corners pass; routing fails: 1783 M4 and 430 V4 shorts to memory supply (pulled-back abstracts, taken out again); electrical fails on scan_out_32/33; slack fails on framer and fabric ports
+r16,2026-12-20,ohp_port,signoff_decks,,,,,0,3782.1,20584,e7a637e,drc and lvs on final.gds of the 48.096 um outline: both pass; 18979 markers in 11 rules that stock blocks break (36 of 75 windows)

@@ -46,7 +46,7 @@ is not yet measured. Open items, each with its figure, are in
 | Plain channels | 12 um | 5.04 um | r19 | e7a637e |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 signal, M1 pin access | r16 | e7a637e |
 | Static IR drop, `ohp_port` (its share of 3%) | 1.0% | 0.43% | r16 sign-off | e7a637e |
-| DRC and LVS, `ohp_port` | clean | pass | r15 sign-off | 619268e |
+| DRC and LVS, `ohp_port` | clean | pass | r16 sign-off | e7a637e |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,584 routed | r01, r16 | 5ce53fb, e7a637e |
 | Cells, top's own logic | about 16,000 | 22,388 synthesised | r09 | 416e18b |
 
@@ -58,8 +58,7 @@ QN-only flops bring. The die is therefore 782 x 160 um (4.9:1) rather than
 the planned 165 x 1,000 um. The locked limits state 48,000 and 32,000 planned
 cells, twice the specification's figures; this is listed in
 [signoff/pending](signoff/pending). The SRAM views are typical-only, so every
-figure that rests on their timing is an estimate. DRC and LVS passed on the
-partition of run r15, before its outline was widened in r16.
+figure that rests on their timing is an estimate.
 
 The main open work: close the top's detailed route at the memory pins, bring
 its hold buffers under 10% and its `reg_clk` tree under 100 ps of skew and
