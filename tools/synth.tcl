@@ -30,7 +30,7 @@ set_keep_registers
 # one level of modules for the cell counts; logic is still optimised across
 set_keep_hierarchy -all -across -min_size 200
 
-# the constraints take their port budgets from the sign-off helper
+# the constraints take their port budgets from the sign-off procedures
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # instantiated clock gates stay, also those that are always open
