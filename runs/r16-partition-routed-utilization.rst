@@ -78,7 +78,7 @@ checks at first: placement, grid, routing, electrical, parasitics, corners,
 slack, clocks, exceptions, constrained paths and constraints. Power and IR drop
 could not run, because the workload on the final netlist ended in two
 mismatches (``ALARM[5]`` read 0 where 8 was due, and the PM snapshot of
-port 3, channel 43). The same bench passes on the RTL (14 of 14), and eqcheck
+port 3, channel 43). The same bench passes on the RTL (14 of 14), and the equivalence check
 proves the final netlist, scan outputs aside, equal to the RTL with
 ``scan_en`` at 0. The cause was in the DEF: the output ports' buffers left
 the old nets inside under the ports' own names (``src_wdata[57]`` and so on),

@@ -225,7 +225,7 @@ proc clock_tree_built {} {
   return 0
 }
 
-# {scene {pin ps}} of a clock's registers, by the sign-off helper that the constraints source
+# {scene {pin ps}} of a clock's registers, by the sign-off procedures that the constraints source
 proc register_arrivals {clock} {
   if {[llength [info commands ::clock_arrival::sinks]]} {
     return [::clock_arrival::sinks $clock]
