@@ -485,14 +485,21 @@ partition is at least as tall as the column and places each memory pin at the
 height of the macro pin that it drives or reads, so the loop wires run
 straight across the channel. A PM bank's pins face its slice.
 
+Stacked macros stand 0.096 um (two M4 tracks) apart. A macro's lowest pin
+lies 48 nm above its edge, and the kit's wide-metal rule asks for 72 nm
+between a wire into that pin and the obstruction of a macro that abuts from
+below. The backward table's abstract leaves M4 free in a 0.1 um strip along
+its pin edge, so the top blocks V4 over that strip and its pins are reached
+on M4 from the channel, as the other macros' are.
+
 .. list-table:: Core height
    :header-rows: 1
    :widths: 70 30
 
    * - Item
      - um
-   * - Column (84 + 21.6 + 33.6)
-     - 139.2
+   * - Column (84 + 21.6 + 33.6, and two gaps of 0.096)
+     - 139.4
    * - Halos and the south channel
      - about 4.8
    * - Top band

@@ -18,13 +18,18 @@ namespace eval fp {
     src_ctx  fakeram7_128x64
     sink_ctx fakeram_256x128
   }
-  variable column_height 139.2
   variable column_width 16.72
 
-  # partition: as tall as the column with a margin at both ends; its width
-  # follows from the routed area below
+  # A macro's lowest pin lies 48 nm above its edge, and a wire into it can't
+  # keep the 72 nm that the macro obstruction abutting from below needs
+  # (run r20). Stacked macros therefore stand two M4 tracks apart.
+  variable column_gap 0.096
+  variable column_height [expr {33.6 + 21.6 + 84.0 + 2 * $column_gap}]
+
+  # partition: taller than the column, with 1.152 um below it and 0.96 um
+  # above; its width follows from the routed area below
   variable column_offset 1.152
-  variable part_height [expr {$column_height + 2 * $column_offset}]
+  variable part_height 141.504
   variable part_margin 0.54
 
   # channels and bands of the top
@@ -134,6 +139,7 @@ proc fp::column_pin_x {port} {
 # macro origins of a port's column: {kind x y orientation} for each macro
 proc fp::column_macros {port master_size} {
   variable column
+  variable column_gap
   variable column_offset
   set pin_x [fp::column_pin_x $port]
   set y [expr {[fp::part_y] + $column_offset}]
@@ -145,7 +151,7 @@ proc fp::column_macros {port master_size} {
     } else {
       lappend placed [list $kind [expr {$pin_x - $width}] $y MY]
     }
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $column_gap}]
   }
   return $placed
 }
@@ -227,12 +233,13 @@ namespace eval fp {
 # y of a macro's bottom edge within the column, from the column's bottom
 proc fp::column_y {kind master_size} {
   variable column
+  variable column_gap
   set y 0.0
   foreach {name master} $column {
     if {$name eq $kind} {
       return $y
     }
-    set y [expr {$y + [lindex [dict get $master_size $master] 1]}]
+    set y [expr {$y + [lindex [dict get $master_size $master] 1] + $column_gap}]
   }
   error "no macro $kind in the column"
 }

@@ -110,6 +110,40 @@ foreach inst $banks {
   place_fixed $inst $x $y $orient
 }
 
+# The backward table's abstract leaves M4 free in a 0.1 um strip along its
+# pin edge, where the other memories' obstruction reaches the edge. The router
+# dropped vias from M5 into that strip, beside the pins and the supply
+# stripes' ends, and could not keep their spacing (run r20). V4 is blocked
+# over the strip, so that these pins are reached on M4 from the channel.
+proc block_pin_edge_vias {inst} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set strip {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      set strip [expr {$strip eq {} ? [$box xMin] : min($strip, [$box xMin])}]
+    }
+  }
+  if {$strip eq {} || $strip == 0} {
+    return
+  }
+  set outline [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$outline xMax] - $strip}]
+    set x2 [$outline xMax]
+  } else {
+    set x1 [$outline xMin]
+    set x2 [expr {[$outline xMin] + $strip}]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer V4] $x1 [$outline yMin] $x2 [$outline yMax]
+  puts "[$inst getName]: V4 blocked over its [expr {$strip / 1000.0}] um pin-edge strip"
+}
+foreach master $macro_masters {
+  foreach inst [instances_of $master] {
+    block_pin_edge_vias $inst
+  }
+}
+
 # clock muxes, fixed beside the clock pins that they feed
 source [file join [file dirname [info script]] clock.tcl]
 place_clock_muxes
