@@ -36,11 +36,12 @@ redshank_ohp_RTL := $(RTL)
 redshank_ohp_BLACKBOX := ohp_port
 redshank_ohp_PARAMS :=
 redshank_ohp_STAGES := floorplan macros pins pdn scan_swap global_place scan_stitch detail_place route_report
-redshank_ohp_CLOSE_STAGES := clock_tree timing_repair global_route detail_route fill final
+redshank_ohp_CLOSE_STAGES := clock_tree timing_repair global_route detail_route route_repair fill final
 redshank_ohp_BLOCK := $(BUILD)/ohp_port/ohp_port.lef $(BUILD)/ohp_port/ohp_port_ss.lib $(BUILD)/ohp_port/ohp_port_ff.lib
 redshank_ohp_macros_DEPS := flow/redshank_ohp/clock.tcl
 redshank_ohp_clock_tree_DEPS := flow/redshank_ohp/clock.tcl
 redshank_ohp_global_route_DEPS := flow/redshank_ohp/clock.tcl flow/redshank_ohp/trunk.tcl
+redshank_ohp_detail_route_DEPS := flow/redshank_ohp/clock.tcl flow/redshank_ohp/trunk.tcl
 
 # stage scripts: the level's own, else the shared one
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/lib/$(2).tcl)
@@ -61,6 +62,7 @@ out_clock_tree := 11_cts.odb
 out_timing_repair := 12_repair.odb
 out_global_route := 13_grt.odb
 out_detail_route := 14_route.odb
+out_route_repair := 14_repair.odb
 out_fill := 15_fill.odb
 out_final := final.odb
 
@@ -228,7 +230,7 @@ FORCE:
 # a failure, and ends with the count of checks passed and failed.
 
 CI_OUT := $(BUILD)/ci
-CI_SIGNOFF := lock,design,bench,mutants
+CI_SIGNOFF := lock,design,bench,mutants,coverage
 CI_CHECKS := bench-ohp_port bench-redshank_ohp flow early-ohp_port early-redshank_ohp floorplan floorplan-bad \
   scan scan-bad reset reset-bad bwt-capture bwt-capture-bad
 CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -311,7 +313,7 @@ $(CI_OUT)/bwt-capture-bad.pass:
 
 CHECKS = $(BUILD)/checks
 CHECK_NETLIST_STAGES := 8_stitch.v final.v
-CHECK_LAYOUT_STAGES := 9_place.odb 11_cts.odb 12_repair.odb 13_grt.odb 14_route.odb 15_fill.odb final.odb
+CHECK_LAYOUT_STAGES := 9_place.odb 11_cts.odb 12_repair.odb 13_grt.odb 14_route.odb 14_repair.odb 15_fill.odb final.odb
 
 # the newest of a level's files, or else the oldest name, which then fails as missing
 newest = $(or $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,$(2)))),$(BUILD)/$(1)/$(firstword $(2)))

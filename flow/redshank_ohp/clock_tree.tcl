@@ -62,6 +62,23 @@ foreach mode $modes {
 }
 set_mode func
 
+# The top's chains end far from their pins at the west end, and the scan-out
+# buffers, kept by dont_touch like every port buffer, drove the whole wire
+# (scan_out_33 read 1.6 ns of slew in r19). They move beside their pins, and
+# repair buffers the wire from the last flop instead.
+foreach bterm [$block getBTerms] {
+  if {![regexp $scan_out_pattern [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [box_centre [$bterm getBBox]] x y
+      [$iterm getInst] setLocation $x $y
+      puts "[[$iterm getInst] getName] moved beside [$bterm getName]"
+    }
+  }
+}
+
 repair_limits_lifted $slew_margin $scan_enable_port $modes
 
 detailed_placement

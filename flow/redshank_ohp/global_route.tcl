@@ -17,20 +17,18 @@ record_closure global_route 0
 
 global_route -start_incremental
 
-# The trees were balanced on estimated wires, and the routes of reg_clk come
-# out about 100 ps slower than those of the port trees. In shift that puts the
-# top's flops behind the partitions' and fails hold on every crossing between
-# them, so the port muxes' scan inputs wait for reg_clk's leaves.
-set scan_delay_cell BUFx2_ASAP7_75t_R
-set scan_delay_step 24
-set scan_leaf_lead 15
+# the trunk set on the global routes, ahead of where it belongs by what the
+# extracted wires give back (setup.tcl)
 set_mode shift
-set delay_cells [balance_scan_leaves [scene_name shift slow] $scan_delay_cell $scan_delay_step $scan_leaf_lead]
-puts "scan_clk delay cells: $delay_cells"
+set delay_cells [balance_scan_pins [scene_name shift fast] $scan_delay_cell $scan_delay_step \
+  [expr {$scan_pin_offset - $scan_route_shift}] 3 {estimate_parasitics -global_routing}]
+puts "scan_clk delay cells: [llength $delay_cells]"
 set_mode [lindex $modes 0]
+
+# Hold, too, waits for the extracted wires, where reg_clk's leaves and the
+# trunk stand as sign-off sees them.
 repair_limits_lifted $slew_margin $scan_enable_port $modes
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin $narrow_hold_ports
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

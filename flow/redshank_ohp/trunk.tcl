@@ -39,10 +39,9 @@ proc port_clock_muxes {} {
   return $found
 }
 
-# The memories of a port tree were balanced to the partition's inner leaves,
-# so their clock pin stands for the leaves of the tree.
-proc port_leaf_pin {side port} {
-  return [dict get {rx u_sink_ctx%d.u_macro/clk tx u_src_ctx%d.u_macro/clk} $side]
+# the partition's clock pin of a port tree
+proc port_clock_pin {side port} {
+  return u_port$port/${side}_clk
 }
 
 # mean shift arrival at the top's own flops, nearly all of them on reg_clk's tree
@@ -51,7 +50,7 @@ proc top_leaf_mean {scene} {
   return [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
 }
 
-# One delay cell ahead of the mux's scan inputs, or ahead of the last cell put there.
+# One delay cell ahead of the mux's scan inputs, or ahead of the last cell put there; returns its name.
 proc delay_scan_input {mux master} {
   set loads {}
   foreach iterm [$mux getITerms] {
@@ -62,31 +61,30 @@ proc delay_scan_input {mux master} {
   }
   lassign [box_centre [$mux getBBox]] x y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  return [insert_buffer -buffer_cell $master -load_pins $loads -load_pins_on_diff_nets \
+  set buffer [insert_buffer -buffer_cell $master -load_pins $loads -load_pins_on_diff_nets \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $::fp::row}]] \
     -buffer_name scan_delay -net_name scan_delay]
+  return [get_full_name $buffer]
 }
 
-# Delay cells ahead of each port mux until its tree's leaves come within a
-# cell's delay of lead_ps ahead of the top's flops, in three rounds of measure
-# and insert. A partition's inputs take a leaf late by less than their own
-# logic's delay, and its outputs one early by less than a flop's, so the
-# leaves are aimed a little early.
-proc balance_scan_leaves {scene master step_ps lead_ps} {
+# Delay cells ahead of each port mux until its partition's clock pin comes
+# within a cell's delay of offset_ps of the top's flops (negative: ahead of
+# them), in rounds of measure and insert; refresh brings the parasitics up to
+# date ahead of each measure. Returns the delay cells added.
+proc balance_scan_pins {scene master step_ps offset_ps rounds refresh} {
   set muxes [port_clock_muxes]
-  set added 0
-  foreach round {1 2 3} {
-    estimate_parasitics -global_routing
+  set added {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    eval $refresh
     set target [top_leaf_mean $scene]
     foreach {mux side port} $muxes {
-      set pin [get_pins [format [port_leaf_pin $side $port] $port]]
-      set leaf [pin_clock_arrival $pin $scene]
-      set gap [expr {$target - $lead_ps - $leaf}]
+      set pin [get_pins [port_clock_pin $side $port]]
+      set arrival [pin_clock_arrival $pin $scene]
+      set gap [expr {$target + $offset_ps - $arrival}]
       set cells [expr {int(floor($gap / $step_ps))}]
-      puts [format "scan leaves %s_clk_%d: %.1f ps, top %.1f ps, %d delay cells" $side $port $leaf $target [expr {max($cells, 0)}]]
+      puts [format "scan clock pin u_port%d/%s_clk: %.1f ps, top %.1f ps, %d delay cells" $port $side $arrival $target [expr {max($cells, 0)}]]
       for {set i 0} {$i < $cells} {incr i} {
-        delay_scan_input $mux $master
-        incr added
+        lappend added [delay_scan_input $mux $master]
       }
     }
   }
