@@ -92,6 +92,20 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/${mode}_
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_hold.rpt
 check_setup -verbose > $reports/${mode}_${corner}_check_setup.rpt
 
+# design review DR-9: the framer and fabric outputs of the two end ports, with
+# the clock's arrival at the partitions' own port registers
+if {$mode eq "func"} {
+  set dr9 [open $reports/${mode}_${corner}_port_outputs.rpt w]
+  foreach port {0 7} {
+    foreach side {igo ego} {
+      with_output_to_variable text {report_checks -path_delay [expr {$corner eq "ss" ? "max" : "min"}] \
+        -to [get_ports ${side}${port}_*] -format full_clock_expanded -digits 1}
+      puts $dr9 $text
+    }
+  }
+  close $dr9
+}
+
 set sides [expr {$corner eq "ss" ? {max min} : {min}}]
 set names {max setup min hold}
 set failed {}

@@ -6,6 +6,16 @@ synth = "build/ohp_port/1_synth.v"
 def = "build/ohp_port/final.def"
 gds = "build/ohp_port/final.gds"
 
+
+# A register write to the source context takes its configuration fields alone
+# from the held write data, and the BIP state in bits 57:28 from the newest
+# in-flight copy of the channel's context (interface specification, register
+# writes to the source context).
+[[allow]]
+what = "unread_input"
+names = ["rga_tx_wdata[28]", "rga_tx_wdata[29]", "rga_tx_wdata[30]", "rga_tx_wdata[31]", "rga_tx_wdata[32]", "rga_tx_wdata[33]", "rga_tx_wdata[34]", "rga_tx_wdata[35]", "rga_tx_wdata[36]", "rga_tx_wdata[37]", "rga_tx_wdata[38]", "rga_tx_wdata[39]", "rga_tx_wdata[40]", "rga_tx_wdata[41]", "rga_tx_wdata[42]", "rga_tx_wdata[43]", "rga_tx_wdata[44]", "rga_tx_wdata[45]", "rga_tx_wdata[46]", "rga_tx_wdata[47]", "rga_tx_wdata[48]", "rga_tx_wdata[49]", "rga_tx_wdata[50]", "rga_tx_wdata[51]", "rga_tx_wdata[52]", "rga_tx_wdata[53]", "rga_tx_wdata[54]", "rga_tx_wdata[55]", "rga_tx_wdata[56]", "rga_tx_wdata[57]"]
+reason = "bits 57:28 of a source-context write are state fields, which the write takes from the newest in-flight copy, not from the register port"
+
 # Port budgets of this level, derived from the top's in its functional SDC
 
 [[timing.port]]
