@@ -50,6 +50,18 @@ link_design redshank_ohp
 
 set ::clock_tree_built 1
 read_sdc constraints/redshank_ohp.$mode.sdc
+
+# The top's exceptions that end at partition pins end, flat, at the registers
+# behind those pins, so they are given again through the pins, with the
+# partition's own 300 ps from its pin added to the bound.
+set partition_delay 300
+set crossing_in {u_port*/rga_rx_req u_port*/rga_rx_wr u_port*/rga_rx_addr[*] u_port*/rga_rx_wdata[*] u_port*/rga_tx_req u_port*/rga_tx_wr u_port*/rga_tx_addr[*] u_port*/rga_tx_wdata[*] u_port*/pme_ack}
+set through_bounds [list $crossing_in 600 {u_port*/rga_reg_ready} 2000 {u_port*/rx_rst_n u_port*/tx_rst_n} 600]
+foreach {names bound} $through_bounds {
+  set pins [get_pins $names]
+  set_max_delay [expr {$bound + $partition_delay}] -ignore_clock_latency -through $pins
+  set_false_path -hold -through $pins
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
@@ -68,12 +80,36 @@ foreach inst [get_cells -filter "ref_name == ohp_port"] {
 }
 
 # every driver annotated, or the figures rest on ideal wires somewhere
-with_output_to_variable annotation {report_parasitic_annotation}
-puts $annotation
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
+set dangling 0
 set partial 0
-regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated
 regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
+  puts "FAIL $label: no annotation report"
+  exit 1
+}
+# a driver whose net has no load carries no timing, and has no wire to extract
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq {} || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads]} {
+    incr unannotated
+    if {$unannotated <= 5} {
+      puts "no parasitics: $name"
+    }
+  } else {
+    incr dangling
+  }
+}
+puts "drivers without parasitics: $unannotated with loads, $dangling without a load"
 
 # Slack
 

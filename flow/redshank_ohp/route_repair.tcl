@@ -45,7 +45,11 @@ set reports [file join $build reports]
 file mkdir $reports
 record_closure route_extracted 0 [congestion_markers $reports/route_drc.rpt]
 
+# The kit's delay cells mend hold here too. With buffers alone, the 902
+# endpoints under the margin took 7,624 of them (r23), 12% of the area.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_routed $extraction_rules $setup_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 drt::check_drc -output_file $reports/route_drc.rpt
 global_connect
 save_stage 14_repair

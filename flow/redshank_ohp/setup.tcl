@@ -48,13 +48,15 @@ set narrow_hold_ports {}
 # from the partition's clock pin and its inputs hold for 71 ps after it, so
 # the clock pins belong between 158 and 66 ps ahead of that mean at FF: with
 # them 209 ps ahead the outputs failed hold by 40 ps (r20), and with the port
-# leaves at the mean the inputs failed by 47 ps (r21). They are aimed 110 ps
-# ahead, nearer the inputs' end, since the crossings into reg_clk's flops
-# need them late too. On the global routes reg_clk's leaves arrive about
+# leaves at the mean the inputs failed by 47 ps (r21). The early launch, the
+# late capture (5% each way) and a reference register up to 20 ps past the
+# mean take about 35 ps off each end, so the clock pins are aimed at 90 ps
+# ahead, which still left outputs failing at 110 (r22), and the crossings
+# into reg_clk's flops gain by it too. On the global routes reg_clk's leaves arrive about
 # 75 ps later at FF than on extracted wires (r21), so global route sets the
 # trunk 70 ps further ahead, and the detailed route sets it again on
 # extracted wires.
 set scan_delay_cell BUFx2_ASAP7_75t_R
 set scan_delay_step 14
-set scan_pin_offset -110
+set scan_pin_offset -90
 set scan_route_shift 70
