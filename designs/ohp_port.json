@@ -54,7 +54,9 @@
       "+test=source_write",
       "+test=backward_collision",
       "+test=pm_burst",
-      "+test=pm_second"
+      "+test=pm_second",
+      "+test=pm_epoch",
+      "+test=port_zero"
     ]
   },
   "spec": "doc/interface.rst",

@@ -89,6 +89,7 @@ package ohp_bench_pkg;
     int bdi_end;
     int error_level;
     int error_from;
+    logic [7:0] error_value;
 
     function new(ohp_rng rng);
       super.new(rng);
@@ -100,6 +101,7 @@ package ohp_bench_pkg;
       bdi_end = 1000;
       error_level = -1;
       error_from = 0;
+      error_value = 8'h00;
     endfunction
 
     virtual function void new_frame(int frame, ref logic [2:0] stat[7], ref bit bdi[7],
@@ -109,7 +111,9 @@ package ohp_bench_pkg;
         if (fault_levels[level]) stat[level] = (frame >= fault_frame) ? fault_stat : 3'b001;
         if (bdi_levels[level]) bdi[level] = frame >= bdi_frame && frame < bdi_end;
       end
-      if (error_level >= 0 && frame >= error_from) bip_error[error_level] = 8'(1 << (frame % 8));
+      // a single bit that moves each frame, unless a fixed error is given
+      if (error_level >= 0 && frame >= error_from)
+        bip_error[error_level] = (error_value != 0) ? error_value : 8'(1 << (frame % 8));
     endfunction
   endclass
 
@@ -130,12 +134,16 @@ package ohp_bench_pkg;
     logic [7:0] bip_error [7];
     ohp_oh_policy policy;
     ohp_rng rng;
+    // word positions of a short frame, walked in place of all 956
+    int short_frame [$];
+    int short_step;
 
     function new(int chan, int position, ohp_oh_policy policy, ohp_rng rng);
       this.chan = chan;
       this.position = position;
       this.policy = policy;
       this.rng = rng;
+      short_step = 0;
       frame = 0;
       enabled = 1;
       row2_time = 0.0;
@@ -149,6 +157,14 @@ package ohp_bench_pkg;
         bip_error[level] = 0;
       end
       if (policy != null) policy.new_frame(0, stat, bdi, bei, bip_error);
+    endfunction
+
+    // One cell per frame: the frame start, both overhead words and the frame
+    // end, with a payload word after each. Counters then move once a cell.
+    function void shorten();
+      short_frame = '{0, 1, 239, 240, 478, 479, 954, 955};
+      short_step = 0;
+      position = 0;
     endfunction
 
     function ohp_word_t next_word(bit soc, realtime t);
@@ -179,7 +195,12 @@ package ohp_bench_pkg;
         bip_prev1 = bip_acc;
         bip_acc = 0;
       end
-      position = (position + 1) % 956;
+      if (short_frame.size() > 0) begin
+        short_step = (short_step + 1) % short_frame.size();
+        position = short_frame[short_step];
+      end else begin
+        position = (position + 1) % 956;
+      end
       return w;
     endfunction
   endclass
@@ -198,6 +219,8 @@ package ohp_bench_pkg;
     realtime idle_to [$];
     realtime filler_from [$];
     realtime filler_to [$];
+    realtime blank_from [$];
+    realtime blank_to [$];
     longint slots;
     realtime slot_time;
     longint slot_position;
@@ -223,6 +246,13 @@ package ohp_bench_pkg;
     function void filler_window(realtime from_ns, realtime to_ns);
       filler_from.push_back(from_ns);
       filler_to.push_back(to_ns);
+    endfunction
+
+    // Idle words in this window, word by word. A cell that straddles its end
+    // loses its first words, so the stream resumes in the middle of a cell.
+    function void blank_window(realtime from_ns, realtime to_ns);
+      blank_from.push_back(from_ns);
+      blank_to.push_back(to_ns);
     endfunction
 
     local function bit in_window(ref realtime from_list[$], ref realtime to_list[$], realtime t);
@@ -257,6 +287,10 @@ package ohp_bench_pkg;
         w.data = rng.word128();
       end else begin
         w = current.next_word(word_index == 0, t);
+        if (in_window(blank_from, blank_to, t)) begin
+          w.valid = 0;
+          w.soc = 0;
+        end
       end
       word_index = (word_index + 1) % 8;
       return w;

@@ -901,6 +901,26 @@ package ohp_ref_pkg;
       end
     endfunction
 
+    // Records of the port from from_ns on met a full queue: the first kept of
+    // them wait and are counted by late_ns, and the rest are lost, so they
+    // count nothing and raise no alarm.
+    function void queue_overflow(int port, realtime from_ns, int kept, realtime late_ns);
+      ohp_pm_event e;
+      int seen;
+      seen = 0;
+      for (int i = 0; i < port_events[port].size(); i++) begin
+        e = port_events[port][i];
+        if (e.time_ns < from_ns) continue;
+        if (seen < kept) begin
+          e.optional = 0;
+          e.late_ns = late_ns;
+        end else begin
+          e.flags = '0;
+        end
+        seen++;
+      end
+    endfunction
+
     local function logic [1:0] epoch_at(realtime t);
       int e;
       e = 0;

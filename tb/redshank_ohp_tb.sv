@@ -1631,6 +1631,178 @@ module redshank_ohp_tb;
     group("final counts");
   endtask
 
+  // Test: read and clear on both sides of every bank, twice in one second,
+  // then a short count driven past its limit
+
+  task automatic test_pm_epoch();
+    ohp_channel_stream streams [8][4];
+    ohp_channel_stream burst;
+    int chan [8][4];
+    logic [127:0] cfg;
+
+    // Four channels a port, spread over the IDs. Each bank keeps its own
+    // read epoch per side and channel, so every pair is a case of its own.
+    chan = '{'{5, 31, 48, 72}, '{9, 26, 57, 78}, '{14, 37, 3, 62}, '{44, 67, 21, 2},
+             '{18, 40, 75, 0}, '{7, 33, 52, 69}, '{29, 60, 79, 13}, '{24, 46, 65, 11}};
+    default_traffic();
+    cfg = sink_cfg(7'h01, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0);
+    for (int p = 0; p < 8; p++) begin
+      clock_ports(8'(1 << p), 8'h00);
+      rxd[p].pattern.delete();
+      for (int j = 0; j < 4; j++) begin
+        streams[p][j] = stream(chan[p][j], 0, random_policy(0, 0, 0, 1000), 0);
+        streams[p][j].shorten();
+        rxd[p].pattern.push_back(streams[p][j]);
+        sink_config_write(p, chan[p][j], cfg);
+      end
+      // a record every 32 ns on each port, which its bank keeps up with
+      for (int k = 0; k < 12; k++) rxd[p].pattern.push_back(rx_filler[p]);
+    end
+    clock_ports(8'hFF, 8'h00);
+    foreach (streams[p, j]) streams[p][j].enabled = 1;
+    group("configuration");
+
+    // After the tick each channel is read once, which makes it current, so
+    // its records up to the second read go to the main word. The last
+    // channel of a port is read last, so a read of another channel that
+    // wrongly marks it current comes only a whole sweep later.
+    #300;
+    tick();
+    for (int j = 0; j < 4; j++)
+      for (int p = 0; p < 8; p++) pm_read(p, chan[p][j], 8'h01);
+    group("first read after the tick");
+    for (int j = 0; j < 4; j++)
+      for (int p = 0; p < 8; p++) pm_read(p, chan[p][j], 8'h01);
+    group("second read in the same second");
+
+    // Channel 70 of port 5 is not read in this second, so its errored blocks
+    // go to the short counts, well over 255 of them.
+    foreach (streams[p, j]) streams[p][j].enabled = 0;
+    #40;
+    clock_ports(8'h20, 8'h00);
+    burst = stream(70, 0, random_policy(0, 0, 0, 1000), 0);
+    burst.shorten();
+    rxd[5].pattern = '{burst, rx_filler[5], rx_filler[5]};
+    sink_config_write(5, 70, sink_cfg(7'b0000011, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
+    burst.enabled = 1;
+    while (burst.frame < 272) @(posedge reg_clk);
+    burst.enabled = 0;
+    #700;
+    reg_expect(port_addr(5, 16'h801), 32'h0, "PM records lost");
+    pm_read(5, 70, 8'hFF);
+    pm_read(5, 70, 8'h83);
+    group("short counts saturated");
+  endtask
+
+  // Test: port 0 alone, for checks that must reach the partition's own
+  // logic. Short frames carry errors in both directions, PM records pass
+  // every queue entry, a full queue waits over a reg_clk reset, a tx reset
+  // ends in the middle of a cell, and STATUS is read just after short
+  // reg_clk resets.
+
+  task automatic test_port_zero();
+    ohp_script_policy policy;
+    ohp_channel_stream ingress;
+    ohp_channel_stream egress;
+    ohp_channel_stream first;
+    logic [31:0] data;
+    realtime cycle;
+    realtime reset_time;
+    realtime clear_end;
+    realtime window_end;
+    realtime slot_start;
+    int records;
+    int kept;
+
+    clock_ports(8'h01, 8'h01);
+    default_traffic();
+
+    // every BIP-8 bit of level 6 wrong, an error count of 8
+    policy = new(rng);
+    policy.error_level = 6;
+    policy.error_value = 8'hFF;
+    ingress = stream(20, 0, policy, 0);
+    ingress.shorten();
+    rxd[0].pattern = '{ingress, rx_filler[0], rx_filler[0]};
+    sink_config_write(0, 20, sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
+
+    // egress errors on every level, which the inserted BIP-8 must replace
+    egress = stream(21, 0, random_policy(0, 0, 0, 1000), 0);
+    egress.shorten();
+    txd[0].pattern = '{egress};
+    txc[0].bip_levels = 7'h7F;
+    source_config_write(0, 21, source_cfg(7'h7F, 21'(rng.next()), 6'h15));
+    group("configuration");
+
+    // Fifty records take the queue's write position once round all 48
+    // entries and leave it at entry 2.
+    ingress.enabled = 1;
+    egress.enabled = 1;
+    while (ingress.frame < 50) @(posedge reg_clk);
+    ingress.enabled = 0;
+    #700;
+    pm_read(0, 20, 8'hC0);
+    reg_expect(port_addr(0, 16'h801), 32'h0, "PM records lost");
+    group("short frames");
+
+    // A reg_clk reset holds the queue while channel 23 takes entry 2 and
+    // channel 20 fills the rest and overflows. The first 48 are kept.
+    first = stream(23, 0, null, 0);
+    first.shorten();
+    rxd[0].pattern = '{first, ingress, ingress, ingress};
+    sink_config_write(0, 23, sink_cfg(7'h7F, 7'h00, 7'b0000100, 7'h00, 2'd0, 32'h0));
+    reg_write(port_addr(0, 16'h802), 32'h0);
+    reset_time = $realtime;
+    reg_reset_on();
+    first.enabled = 1;
+    while (first.frame < 1) @(posedge reg_clk);
+    first.enabled = 0;
+    ingress.enabled = 1;
+    while (ingress.frame < 110) @(posedge reg_clk);
+    ingress.enabled = 0;
+    #40;
+    records = ingress.frame - 50 + 1;
+    reg_reset_off();
+    clear_end = reg_release_time + pm_clear_ns;
+    pm.queue_overflow(0, reset_time, 48, clear_end + 1500.0);
+    wait_until(clear_end + 1600.0);
+    kept = (records < 48) ? records : 48;
+    $display("PM records on port 0 over the reset: %0d, %0d of them kept", records, kept);
+    reg_expect(port_addr(0, 16'h801), records - kept, "PM records lost to the full queue");
+    reg_expect(port_addr(0, 16'h802), kept, "PM queue high-water mark");
+    pm_read(0, 23, 8'h88);
+    pm_read(0, 20, 8'hC0);
+    group("queue full over a reg_clk reset");
+
+    // The first words after the release are words 2 to 7 of a cell, with
+    // both overhead words. They pass unprocessed: the slot phase is not known.
+    cycle = tx_high[0] + tx_low[0];
+    tx_reset_on(0);
+    #30;
+    window_end = $realtime + 32.0 * cycle;
+    slot_start = txd[0].slot_time + 8.0 * cycle * $ceil((window_end - txd[0].slot_time) / (8.0 * cycle) - 1.0e-6);
+    txd[0].blank_window($realtime, slot_start + 1.5 * cycle);
+    tx_reset_off(0);
+    wait_until(slot_start + 300.0);
+    check_source_word(0, 21);
+    group("tx reset in a cell");
+
+    // Short reg_clk resets, each with the rx handshake of port 0 at 1: the
+    // first access after the reset must find both ends ready.
+    for (int k = 0; k < 8; k++) begin
+      reg_read(port_addr(0, 16'h800), data);
+      #(0.5 * k);
+      reg_reset_on();
+      repeat (3) @(posedge reg_clk);
+      reg_reset_off();
+      reg_read(16'h0001, data);
+      checks++;
+      if (data[8] !== 1'b1 || data[16] !== 1'b1)
+        fail($sformatf("STATUS %08h just after a short reg_clk reset, port 0 not ready", data));
+    end
+    group("short reg_clk resets");
+  endtask
+
   // Test: every kind of register access during traffic
 
   task automatic test_registers();
@@ -2207,6 +2379,8 @@ module redshank_ohp_tb;
       "backward_collision": test_backward_collision();
       "pm_burst": test_pm_burst();
       "pm_second": test_pm_second();
+      "pm_epoch": test_pm_epoch();
+      "port_zero": test_port_zero();
       default: fail($sformatf("unknown test %s", name));
     endcase
 
