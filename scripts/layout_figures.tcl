@@ -89,7 +89,7 @@ if {[info exists ::env(DAMAGE)]} {
       break
     }
     set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_R $name] || [[$inst getMaster] isSequential]} {
+    if {![string match *_ASAP7_75t_R $name] || [[$inst getMaster] isSequential] || [$inst isDoNotTouch]} {
       continue
     }
     set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
