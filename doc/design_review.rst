@@ -63,7 +63,9 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Every partition is at least as tall as the column, with the band above
        both. The core is about 156 um and the die about 165 x 1,000 um.
      - ``scripts/check_floorplan`` in CI (passes on the placed top, 18 of 18
-       checks) and the top's global route (run r09: 50 tracks of overflow)
+       checks), and the routed top of run r25: every one of the 4,376 nets
+       between a partition pin and a memory pin runs straight across the
+       channel, and the detailed route has no violation
    * - DR-6 A reset of one domain broke the toggle handshakes
      - Port 3's rx resets with a register write pending. After release the
        port performs the abandoned write and its stale acknowledge completes
@@ -93,7 +95,10 @@ every fix. Bench runs are named by their ``+test`` argument.
      - ``scan_clk`` pin in the middle of the south edge, ``reg_clk`` mux in
        the middle of the strip, port muxes beside their clock pins. Each mux's
        scan input is delayed so that the leaf arrivals of all 17 trees match.
-     - The top's clock tree and STA in both modes (not yet run)
+     - Run r25: hold met in both modes at
+       both corners, flat and at the top; hold cells 9.3% of the top's area
+       and 6.6% of the partition's. In shift at SS ``scan_clk`` spreads
+       110.4 ps over all 61,460 registers, against 100 (open)
    * - DR-9 Port output budgets leave no room for insertion delay
      - Counting the 450 ps fabric budget from the clock pin, 600 ps of
        insertion plus clock to output misses 520 ps by 270 ps.
@@ -101,8 +106,9 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Port budgets count from the mean clock arrival at the port registers,
        and the skew target bounds the spread. Port muxes beside the clock pins
        keep the port trees short.
-     - Top STA at SS on the ``igo`` and ``ego`` ports of ports 0 and 7 (not
-       yet run, since it needs the top's clock tree)
+     - Run r25, flat timing at SS in func: the ``igo`` and ``ego`` ports of
+       ports 0 and 7 meet their budgets by 237 to 261 ps, with 331 to 362 ps
+       of clock latency at their registers
    * - R2-1 Sink configuration write lost
      - A configuration write during back-to-back cells of its channel was
        never used and then overwritten, because every context field was
@@ -139,5 +145,4 @@ every fix. Bench runs are named by their ``+test`` argument.
        ``tests/cases/bwt_capture_bad.v``), and ``+test=backward_collision``
        (passes)
 
-Every bench run named here passes on the committed RTL. DR-8 and DR-9 need
-the top's clock trees, which are not yet built, so they are not yet covered.
+Every bench run named here passes on the committed RTL.

@@ -145,6 +145,15 @@ below.
      - From the pins to the capturing flops, with the whole path within one
        period of the capturing clock
 
+At the top, the framer and fabric ports reach only registers inside the
+partitions. A timing run that reads the partitions' Liberty views sees no
+register of the top on the port clocks, and then counts these budgets from
+the clock pins, so the partition's insertion delay (about 200 ps at SS) lands
+inside them. Our flat timing check reads the partitions' netlists and SPEF
+instead and counts from the port registers, as the budgets intend; the
+chip's own timing should do the same, or carry that insertion as the
+budgets' clock latency.
+
 Held data of a crossing are limited to one period of the capturing clock
 because the toggle that qualifies them passes two synchroniser stages first.
 This is a written exception in both levels. In shift these paths run on

@@ -51,3 +51,13 @@ r19,2026-12-20,redshank_ohp,global_route,0.131,0.000,-0.003,93,,5510.4,49573,619
 r19,2026-12-20,redshank_ohp,detail_route,0.098,0.000,0.005,0,2213,5699.4,51967,619268e,after fill and final; hold cells 20.0%; reg_clk skew 102 ps and insertion 671 ps; scan_out_32/33 slew over limit
 r19,2026-12-20,redshank_ohp,signoff,-0.203,,-0.217,,,5699.4,51967,619268e,timing+layout stopped at the hard stop: placement grid power ir macros parasitics corners pass; routing fails: 1783 M4 and 430 V4 shorts to memory supply (pulled-back abstracts, taken out again); electrical fails on scan_out_32/33; slack fails on framer and fabric ports
 r16,2026-12-20,ohp_port,signoff_decks,,,,,0,3782.1,20584,e7a637e,drc and lvs on final.gds of the 48.096 um outline: both pass; 18979 markers in 11 rules that stock blocks break (36 of 75 windows)
+r20,2026-12-20,redshank_ohp,global_route,0.142,0.000,0.015,172,,5236.9,46469,e4d42cc,kit's memory abstracts; M5 straps 1.64 um from pin edges; hold cells 17.7%
+r20,2026-12-20,redshank_ohp,detail_route,,,,,1235,5236.9,46469,e4d42cc,stopped after 13 rounds; M4 at the backward tables' pin edges
+r21,2026-12-20,ohp_port,detail_route,0.012,0.000,0.005,0,0,3800.4,20926,e4d42cc,memory column spaced 0.096 um; hold cells 6.6%; skew 17 ps; insertion 217 ps
+r21,2026-12-20,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,e4d42cc,whole run: 25 pass; structure (unread state bits, listed since) and record fail
+r21,2026-12-20,redshank_ohp,detail_route,0.015,0.000,0.005,0,8,5572.7,51223,e4d42cc,old partition; V4 blocked at the backward tables; 8 markers at abutted macros; hold cells 22.5%
+r22,2026-12-20,redshank_ohp,detail_route,0.184,0.000,0.009,0,0,5261.6,44230,8ffa44a,partition of r21; trunk on partition clock pins at FF; hold repaired on extracted wires with buffers; hold cells 13.3%
+r22,2026-12-20,redshank_ohp,signoff,-0.118,,-0.204,,0,5261.6,44230,8ffa44a,timing+layout+logic+lvs: port slack from the clock pin (no register of the top on port clocks)
+r23,2026-12-20,redshank_ohp,detail_route,0.179,0.000,0.009,0,0,5028.0,43314,403ccf3,clock pins 90 ps ahead at FF; hold on extracted wires with delay cells; hold cells 9.3%; reg_clk insertion 638 ps
+r24,2026-12-20,redshank_ohp,detail_route,0.184,0.000,0.007,0,0,4810.0,41448,403ccf3,clock nets on M6-M7: reg_clk insertion 674 ps and hold cells 10.6%; not kept
+r25,2026-12-21,redshank_ohp,detail_route,0.179,0.000,0.009,0,0,5028.0,43314,403ccf3,clean make of r23; hold cells 9.3%; flat timing met in both modes at SS and FF; reg_clk insertion 638 ps; scan_clk skew 110.4 ps at SS in shift

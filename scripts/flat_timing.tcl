@@ -161,6 +161,34 @@ foreach side {max min} {
     lappend failed [format "%s %.3f ns from %s to %s" [dict get $names $side] $slack $from $to]
   }
 }
+# Skew and insertion delay of each clock at every register, the partitions'
+# own included, against the specification's 100 ps and 600 ps (design review
+# DR-8 asks for them across all 17 trees in shift)
+set skew_limit 100.0
+set insertion_limit 600.0
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
+    continue
+  }
+  set name [get_name $clock]
+  set times {}
+  dict for {scene pins} [::clock_arrival::sinks $name] {
+    lappend times {*}[dict values $pins]
+  }
+  if {![llength $times]} {
+    continue
+  }
+  set least [tcl::mathfunc::min {*}$times]
+  set greatest [tcl::mathfunc::max {*}$times]
+  puts [format "clock %s %s %s: %d registers, insertion %.1f to %.1f ps, skew %.1f ps" $name $mode $corner [llength $times] $least $greatest [expr {$greatest - $least}]]
+  if {$greatest - $least > $skew_limit} {
+    lappend failed [format "%s skew %.1f ps over %g" $name [expr {$greatest - $least}] $skew_limit]
+  }
+  if {$greatest > $insertion_limit} {
+    lappend failed [format "%s insertion %.1f ps over %g" $name $greatest $insertion_limit]
+  }
+}
+
 if {$unannotated || $partial} {
   lappend failed "$unannotated drivers without parasitics and $partial partly without"
 }

@@ -10,63 +10,89 @@ under the top `redshank_ohp`, which holds the 28 SRAMs, the register port, the
 PM engine and the alarm summary. It is signed off in modes `func` and `shift`
 at the SS and FF corners.
 
-![Placed top, run r19](doc/images/redshank_ohp_placed.png)
+![Routed top, run r25](doc/images/redshank_ohp_routed.png)
 
-The placed top of run r19, 782 x 160 um: the management end on the west,
+The routed top of run r25, 782 x 160 um: the management end on the west,
 then the ports in pairs, each pair's memory columns and shared PM bank
 between its two partitions, and the top band along the north edge. The
-routed port partition of run r16 is in
+routed port partition of run r21 is in
 [doc/images/ohp_port_routed.png](doc/images/ohp_port_routed.png).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the placement
-of both levels are complete at full size. The port partition is routed to GDS
-and passes sign-off's timing, layout, power and IR checks; the top is placed
-with its clock trees and converges at global route, but its detailed route
-does not yet close at the memory pins. The RTL is not yet frozen and coverage
-is not yet measured. Open items, each with its figure, are in
-[signoff/pending](signoff/pending).
+Both levels are routed to GDS with no router violation, and hold is met in
+both modes at both corners within the hold-cell budgets. The design is
+**not signed off**: every open item stands, with its figure, in
+[signoff/pending](signoff/pending). The main ones:
+
+- At the top, sign-off counts the framer and fabric budgets from the clock
+  pins, because the port registers lie inside the partitions, whose timing
+  views it leaves out of the budgets' reference. Output setup then misses by
+  118 ps and input hold by 204 ps at SS. This is listed as a fault of the
+  command; our flat timing check, which reads the partitions' netlists and
+  counts from those registers, passes in both modes at both corners.
+- `reg_clk` reaches its last registers at 638 ps at SS (limit 600), and in
+  shift `scan_clk` spreads 110.4 ps over both levels' registers at SS
+  (limit 100).
+- The cell counts differ from plan (below), and the locked limits state
+  twice the specification's planned counts.
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload | f12ec02 |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload | f12ec02 |
-| Setup at SS, `ohp_port`, func and shift | 0 ps | +22.0 and +176.8 ps | r16 sign-off | e7a637e |
-| Hold at SS and FF, `ohp_port`, both modes | 0 ps | +23.4 and +6.0 ps | r16 sign-off | e7a637e |
-| Placed WNS at SS, func, ideal clocks | about -50 ps | `ohp_port` +154 ps, `redshank_ohp` +104 ps | r08 | 5ce53fb |
-| Setup and hold, `redshank_ohp` at global route (router's figures) | 0 ps | +155 ps, hold +7 ps | r18 | e7a637e |
-| Skew within a domain, `ohp_port` | 100 ps | 41.8 ps | r16 sign-off | e7a637e |
-| Insertion delay, `ohp_port` | 600 ps | 208 ps | r16 sign-off | e7a637e |
-| Skew and insertion, `redshank_ohp` `reg_clk` | 100 and 600 ps | 101.6 and 671 ps (open) | r19 | e7a637e |
-| Hold buffers, `ohp_port` | 8% of cell area | 6.2% | r16 | e7a637e |
-| Hold buffers, `redshank_ohp` | 10% of cell area | 20.0% (open) | r19 | e7a637e |
-| SLVT share | 32% of cells | 0% | r16 | e7a637e |
-| Partition utilization | 58% | 57.9% routed | r16 sign-off | e7a637e |
-| Plain channels | 12 um | 5.04 um | r19 | e7a637e |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 signal, M1 pin access | r16 | e7a637e |
-| Static IR drop, `ohp_port` (its share of 3%) | 1.0% | 0.43% | r16 sign-off | e7a637e |
-| DRC and LVS, `ohp_port` | clean | pass | r16 sign-off | e7a637e |
-| Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,584 routed | r01, r16 | 5ce53fb, e7a637e |
-| Cells, top's own logic | about 16,000 | 22,388 synthesised | r09 | 416e18b |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r21 sign-off | 6a48ff5 |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r21 sign-off | 6a48ff5 |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 sign-off | e4d42cc |
+| Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +1 ps | r25 flat timing | 403ccf3 |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -118 and -204 ps (tool fault, open) | r22 sign-off | 8ffa44a |
+| Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 47.4 ps; `reg_clk` 63.2 ps; `scan_clk` in shift 110.4 ps (open) | r21, r25 | 403ccf3 |
+| Insertion delay | 600 ps | partition 216.6 ps; flat `scan_clk` 594.2 ps; `reg_clk` 638.4 ps (open) | r21, r25 | 403ccf3 |
+| Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
+| Hold buffers, `redshank_ohp` | 10% of cell area | 9.3% | r25 | 403ccf3 |
+| SLVT share | 32% of cells | 0% | r21, r25 | 403ccf3 |
+| Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
+| Plain channels | 12 um | 5.04 um | r25 | 403ccf3 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r25 | 403ccf3 |
+| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 sign-off | e4d42cc |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r22 sign-off | 8ffa44a |
+| DRC and LVS | clean | `ohp_port` pass (r21); `redshank_ohp` LVS pass, DRC in [signoff/pending](signoff/pending) | r21, r25 sign-off | 403ccf3 |
+| Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
+| Cells, top's own logic | about 16,000 | 22,442 synthesised | r25 | 403ccf3 |
 
 Neither cell count is on plan with `LEVEL_ENGINES` in its accepted range of
 4 to 7: a level engine is only about 120 cells, so the partition has 15,366
 cells at 4 and 15,601 at 7, and 7 is kept as the nearest. The top's own
 logic is larger than planned, mostly flops and the inverters that the kit's
 QN-only flops bring. The die is therefore 782 x 160 um (4.9:1) rather than
-the planned 165 x 1,000 um. The locked limits state 48,000 and 32,000 planned
-cells, twice the specification's figures; this is listed in
-[signoff/pending](signoff/pending). The SRAM views are typical-only, so every
-figure that rests on their timing is an estimate.
+the planned 165 x 1,000 um. The SRAM views are typical-only, so every figure
+that rests on their timing is an estimate.
 
-The main open work: close the top's detailed route at the memory pins, bring
-its hold buffers under 10% and its `reg_clk` tree under 100 ps of skew and
-600 ps of insertion, run the whole sign-off on both levels (gate-level
-simulation, equivalence, crossings and the decks), flat timing across the
-hierarchy, the runs of design review items DR-8 and DR-9, coverage and the
-RTL freeze. The surviving mutants of each level are listed by the mutant
-check and need better tests.
+The testbench reaches 99.3% of the RTL's lines and 98.6% of its branches on
+the partition, and catches 29 of 30 and 19 of 20 drawn mutants there and 28
+of 30 and 20 of 20 at the top. Coverage is part of CI.
+
+The RTL is frozen at commit 66f8434, its last change. A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
+
+### Known weaknesses
+
+- Four mutants survive, none visible in RTL simulation: `reg_xing` raised
+  inverted (it only reorders two synchronisers that resolve together),
+  `bwt_ren` stuck at 1 and `skc_ce` asserted on a configuration read (idle
+  memory reads that nothing samples), and the `rx_idle` term of `reg_access`
+  (the top clears its request before the decode cycle can see it change).
+- Counter saturation is tested only for the 8-bit short counts. The 17-bit
+  PM counts and the 16-bit counters of the partition and of `PM_CUT` take
+  0.5 to 1 ms to fill, and the register map has no preset. The reference
+  model flags a short count as saturated one event later than the RTL, so
+  exactly 255 events is not checked.
+- The test of `rx_open` reads STATUS about two `reg_clk` cycles after a short
+  `reg_clk` reset; it passed at eight timing offsets, but its margin is
+  small.
+- The short-count test uses shortened frames of one cell each, which keep
+  the overhead words but not the frame's length.
+- Seven `scan_clk` leaf buffers of the top drive no load, and the flat
+  timing check counts 779 drivers without a load (unused adder and buffer
+  outputs) apart from its annotation figure.
 
 ## Repository
 
@@ -90,20 +116,30 @@ The test command is
 
     make ci
 
-which runs `signoff run --only lock,design,bench,mutants` on both levels,
-the flow of `ohp_port` through scan stitching with its equivalence check,
-`signoff run --early` on both levels, the floorplan and scan check, and the
-project's own short checks (scan shift, reset, backward-table capture), each
-beside a bad input that must fail. It takes about 45 minutes on this
-machine, most of it in the two mutant checks, against the 20 minutes we aim
-at. `make ohp_port-route
-ohp_port-views` builds the partition to GDS and its hand-off views, and
-`make redshank_ohp-place` the top through placement; `make own-checks` runs
-the project's own checks on whatever the flow has built. Results go to `build/`,
-and a stage is redone only when the content of its inputs changes.
+which runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the flow of `ohp_port` through scan stitching with its equivalence
+check, `signoff run --early` on both levels, the floorplan and scan check,
+and the project's own short checks (scan shift, reset, backward-table
+capture), each beside a bad input that must fail. It takes about an hour on
+this machine, most of it in the two mutant checks, against the 20 minutes we
+aim at.
+
+`make ohp_port-route ohp_port-views` builds the partition to GDS and its
+hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
+session of its own), and `make redshank_ohp-route` the top to GDS on them.
+`make own-checks` runs the project's own checks on what the flow has built:
+scan shift through every chain, the four-state reset check, the layout
+figures of each level (hold cells, SLVT share, utilization, channels, skew
+and insertion), and flat timing across the hierarchy in both modes at SS and
+FF. Results go to `build/`, and a stage is redone only when the content of
+its inputs changes.
 
 The project needs the `signoff` command (version 1.6d), which is the
-sign-off of the design: only its SIGNOFF PASS signs a level off. It also
-needs the synthesis, layout, simulation and equivalence tools named in
+sign-off of the design: only its SIGNOFF PASS signs a level off. Where the
+command itself cannot serve the design, the item stays open in
+[signoff/pending](signoff/pending) with a reason that starts with `tool:`,
+and the smallest own check stands in; at present that is the top's port
+budgets, for which flat timing stands in. The project also needs the
+synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, Yosys and
 the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
