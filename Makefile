@@ -386,8 +386,13 @@ check-flat-timing:
 	  $(CHECK_LINES) $$log || tail -20 $$log; \
 	done; done; exit $$status
 
+# the top's wires left bare, which must fail
+check-flat-timing-bad:
+	$(call run_bad_check,flat_timing_bare,MODE=func CORNER=ss OUT_DIR=$(CHECKS)/bare TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=none \
+	  BLOCK_NETLIST=$(BUILD)/ohp_port/final.v BLOCK_SPEF=$(BUILD)/ohp_port/ohp_port_ss.spef $(PNR) scripts/flat_timing.tcl,"FAIL flat timing func ss")
+
 OWN_CHECKS := check-scan-ohp_port check-scan-redshank_ohp check-scan-bad check-reset check-reset-bad \
-  check-layout-ohp_port check-layout-redshank_ohp check-layout-bad check-flat-timing
+  check-layout-ohp_port check-layout-redshank_ohp check-layout-bad check-flat-timing check-flat-timing-bad
 
 own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS)
