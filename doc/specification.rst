@@ -452,6 +452,17 @@ their leaves, not at their roots. We delay each mux's scan input until the
 leaf arrivals of all trees are equal. The insertion delay target (600 ps) and
 skew target (100 ps within a domain) hold in both modes.
 
+In practice the delay is set at FF, where hold binds, and on extracted
+wires. The partitions' shift ports are timed against the mean clock arrival
+at the top's flops. From the fast view's arcs (outputs at least 146 ps after
+the partition's clock pin, inputs holding 71 ps after it), a partition clock
+pin must stand between 158 and 66 ps ahead of that mean, less about 35 ps at
+each end for derates and the reference register, so it is aimed at 90 ps
+ahead, which puts the partition's own leaves close to the top's. The delay
+cells grow 1.8 times from FF to SS while ``reg_clk``'s wires do not, so at SS
+the partitions' leaves end up to about 35 ps behind the top's latest flops
+(run r25).
+
 Register groups with an enable are gated through ``clk_gate``, whose test
 enable is ``scan_en``. Memory chip enables are held low while ``test_mode`` is
 high. All flops are scan flops (SDFH, which has only QN, so the chains
