@@ -208,6 +208,35 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
 ohp_port-views: $(PART_VIEWS)
 ohp_port-abstract: ohp_port-views
 
+# Views of the top for the chip: the abstract, the views' constraints, and
+# Liberty for each mode at SS and FF, each in a session of its own
+TOP_VIEW_SCENES := func_ss func_ff shift_ss shift_ff
+TOP_VIEWS := $(TOP)/redshank_ohp.lef $(foreach scene,$(TOP_VIEW_SCENES),$(TOP)/redshank_ohp_$(scene).lib)
+
+$(TOP)/abstract.sum: SETTINGS = abstract
+$(TOP)/abstract.sum: flow/redshank_ohp/abstract.tcl $(TOP)/final.odb flow/redshank_ohp/setup.tcl $(FLOW_LIB) $(call sdc,redshank_ohp) $(call shift_sdc,redshank_ohp) FORCE
+	$(stamp)
+
+$(TOP)/redshank_ohp.lef $(TOP)/redshank_ohp.func.sdc $(TOP)/redshank_ohp.shift.sdc &: $(TOP)/abstract.sum
+	@echo "redshank_ohp: abstract"
+	@$(call run_env,redshank_ohp) $(PNR) flow/redshank_ohp/abstract.tcl > $(TOP)/logs/abstract.log 2>&1 \
+	  || (tail -30 $(TOP)/logs/abstract.log; exit 1)
+
+define top_view_rules
+$(TOP)/view_$(1)_$(2).sum: SETTINGS = view $(1) $(2)
+$(TOP)/view_$(1)_$(2).sum: flow/redshank_ohp/timing_view.tcl $(TOP)/final.odb $(TOP)/redshank_ohp.$(1).sdc flow/redshank_ohp/setup.tcl $(FLOW_LIB) $(CLOSE_LIB) FORCE
+	$$(stamp)
+
+$(TOP)/redshank_ohp_$(1)_$(2).lib: $(TOP)/view_$(1)_$(2).sum
+	@echo "redshank_ohp: timing view $(1) $(2)"
+	@$(call run_env,redshank_ohp) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PNR) flow/redshank_ohp/timing_view.tcl > $(TOP)/logs/view_$(1)_$(2).log 2>&1 \
+	  || (tail -30 $(TOP)/logs/view_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call top_view_rules,$(mode),$(corner)))))
+
+redshank_ohp-views: $(TOP_VIEWS)
+.PHONY: redshank_ohp-views
+
 # CI: the partition through global placement and stitching, its checks, and
 # equivalence of that netlist with the RTL
 CI_DIR = $(BUILD)/ohp_port/ci
@@ -398,3 +427,18 @@ own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS)
 
 .PHONY: own-checks $(OWN_CHECKS)
+
+# ---------------------------------------------------------------------------
+# The release run, outside CI: both levels to GDS and views from the sources,
+# the sign-off command on each level, and the project's own checks. It goes
+# on past a failure and fails at the end if anything failed.
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory ohp_port-route ohp_port-views redshank_ohp-route redshank_ohp-views || status=1; \
+	signoff run signoff/ohp_port.toml || status=1; \
+	signoff run signoff/redshank_ohp.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff

@@ -127,7 +127,9 @@ aim at.
 `make ohp_port-route ohp_port-views` builds the partition to GDS and its
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
 session of its own), and `make redshank_ohp-route` the top to GDS on them.
-`make own-checks` runs the project's own checks on what the flow has built:
+`make signoff` is the release run: both levels from the sources to GDS and
+views, the sign-off command on each, and the own checks. `make own-checks`
+runs the project's own checks on what the flow has built:
 scan shift through every chain, the four-state reset check, the layout
 figures of each level (hold cells, SLVT share, utilization, channels, skew
 and insertion), and flat timing across the hierarchy in both modes at SS and
