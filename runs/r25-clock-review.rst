@@ -55,7 +55,10 @@ SS while ``reg_clk``'s wires do not, so the partitions' leaves end up to
 about 35 ps behind the top's latest flops at SS. ``reg_clk``'s insertion is
 638 ps at SS: 780 um of wire lie between its west pin, the mux at
 mid-strip and the far ends of the spine. Clock nets on M6 and M7 made it
-longer (r24).
+longer (r24). Aiming the partition clock pins 100 ps ahead instead of 90
+(r26, not kept) brought ``scan_clk``'s skew at SS to 89.6 ps, but moved the
+flat check's reference register, and ``mgmt_rdata[31]`` then missed hold by
+7 ps in shift at FF; the top's own hold cells stayed at 9.3%.
 
 DR-9: port outputs
 ------------------
