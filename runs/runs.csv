@@ -63,3 +63,4 @@ r24,2026-12-20,redshank_ohp,detail_route,0.184,0.000,0.007,0,0,4810.0,41448,403c
 r25,2026-12-21,redshank_ohp,detail_route,0.179,0.000,0.009,0,0,5028.0,43314,403ccf3,clean make of r23; hold cells 9.3%; flat timing met in both modes at SS and FF; reg_clk insertion 638 ps; scan_clk skew 110.4 ps at SS in shift
 r21,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,6a48ff5,whole run with --record: SIGNOFF PASS (26 checks); mutants 29/30 and 19/20; coverage 99.3% lines and 98.6% branches
 r26,2026-12-21,redshank_ohp,detail_route,0.182,0.000,0.006,0,0,5027.8,43095,ec23a9f,partition clock pins aimed 100 ps ahead at FF: flat scan_clk skew 89.6 ps at SS but flat hold -7 ps at mgmt_rdata[31] in shift at FF; not kept
+r25,2026-12-21,redshank_ohp,signoff,-0.112,,-0.202,,0,5028.0,43314,403ccf3,whole run with --record: SIGNOFF OPEN (28 pass; slack open on the framer and fabric ports only); DRC and LVS pass

@@ -16,3 +16,20 @@ ohp_port,setup_slack_ns,0.029832
 ohp_port,synth_cells,15601
 ohp_port,timed_endpoints,30168
 ohp_port,wire_length_um,163297
+redshank_ohp,bench_egress_latency_cycles,9
+redshank_ohp,bench_ingress_latency_cycles,9
+redshank_ohp,bench_sim_time_ns,6798
+redshank_ohp,bench_throughput_gbps,128
+redshank_ohp,cell_area_um2,5028.03
+redshank_ohp,core_area_um2,121193
+redshank_ohp,die_area_um2,125245
+redshank_ohp,excepted_endpoints,4308
+redshank_ohp,exceptions,20
+redshank_ohp,hold_slack_ns,-0.202424
+redshank_ohp,max_delays_ns,6.6
+redshank_ohp,period_ns,1
+redshank_ohp,power_mw,262.923
+redshank_ohp,setup_slack_ns,-0.111632
+redshank_ohp,synth_cells,22442
+redshank_ohp,timed_endpoints,42130
+redshank_ohp,wire_length_um,608909

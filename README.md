@@ -21,14 +21,16 @@ routed port partition of run r21 is in
 ## Status
 
 Both levels are routed to GDS with no router violation, and hold is met in
-both modes at both corners within the hold-cell budgets. The design is
-**not signed off**: every open item stands, with its figure, in
+both modes at both corners within the hold-cell budgets. The port partition
+`ohp_port` is signed off (SIGNOFF PASS, run r21). The top is **not signed
+off**: its sign-off run ends OPEN (r25), with 28 checks passed, DRC and LVS
+among them, and every open item stands, with its figure, in
 [signoff/pending](signoff/pending). The main ones:
 
 - At the top, sign-off counts the framer and fabric budgets from the clock
   pins, because the port registers lie inside the partitions, whose timing
   views it leaves out of the budgets' reference. Output setup then misses by
-  118 ps and input hold by 204 ps at SS. This is listed as a fault of the
+  112 ps and input hold by 202 ps at SS (r25). This is listed as a fault of the
   command; our flat timing check, which reads the partitions' netlists and
   counts from those registers, passes in both modes at both corners.
 - `reg_clk` reaches its last registers at 638 ps at SS (limit 600), and in
@@ -43,7 +45,7 @@ both modes at both corners within the hold-cell budgets. The design is
 | Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r21 sign-off | 6a48ff5 |
 | Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 sign-off | e4d42cc |
 | Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +1 ps | r25 flat timing | 403ccf3 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -118 and -204 ps (tool fault, open) | r22 sign-off | 8ffa44a |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -202 ps (tool fault, open); every other path met | r25 sign-off | 403ccf3 |
 | Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 47.4 ps; `reg_clk` 63.2 ps; `scan_clk` in shift 110.4 ps (open) | r21, r25 | 403ccf3 |
 | Insertion delay | 600 ps | partition 216.6 ps; flat `scan_clk` 594.2 ps; `reg_clk` 638.4 ps (open) | r21, r25 | 403ccf3 |
 | Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
@@ -54,7 +56,7 @@ both modes at both corners within the hold-cell budgets. The design is
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r25 | 403ccf3 |
 | Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 sign-off | e4d42cc |
 | Static IR drop, top's share of 3% | 2.0% | 1.34% | r22 sign-off | 8ffa44a |
-| DRC and LVS | clean | `ohp_port` pass (r21); `redshank_ohp` LVS pass, DRC in [signoff/pending](signoff/pending) | r21, r25 sign-off | 403ccf3 |
+| DRC and LVS | clean | pass on both levels | r21, r25 sign-off | 403ccf3 |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
 | Cells, top's own logic | about 16,000 | 22,442 synthesised | r25 | 403ccf3 |
 
