@@ -32,7 +32,8 @@ among them, and every open item stands, with its figure, in
   views it leaves out of the budgets' reference. Output setup then misses by
   112 ps and input hold by 202 ps at SS (r25). This is listed as a fault of the
   command; our flat timing check, which reads the partitions' netlists and
-  counts from those registers, passes in both modes at both corners.
+  counts from those registers, meets setup and hold in both modes at both
+  corners.
 - `reg_clk` reaches its last registers at 638 ps at SS (limit 600), and in
   shift `scan_clk` spreads 110.4 ps over both levels' registers at SS
   (limit 100).
@@ -55,7 +56,7 @@ among them, and every open item stands, with its figure, in
 | Plain channels | 12 um | 5.04 um | r25 | 403ccf3 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r25 | 403ccf3 |
 | Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 sign-off | e4d42cc |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r22 sign-off | 8ffa44a |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r25 sign-off | 403ccf3 |
 | DRC and LVS | clean | pass on both levels | r21, r25 sign-off | 403ccf3 |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
 | Cells, top's own logic | about 16,000 | 22,442 synthesised | r25 | 403ccf3 |
@@ -72,8 +73,9 @@ The testbench reaches 99.3% of the RTL's lines and 98.6% of its branches on
 the partition, and catches 29 of 30 and 19 of 20 drawn mutants there and 28
 of 30 and 20 of 20 at the top. Coverage is part of CI.
 
-The RTL is frozen at commit 66f8434, its last change. A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+The RTL is frozen at commit 66f8434, its last change. A later RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 ### Known weaknesses
 
