@@ -124,7 +124,7 @@ which runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the flow of `ohp_port` through scan stitching with its equivalence
 check, `signoff run --early` on both levels, the floorplan and scan check,
 and the project's own short checks (scan shift, reset, backward-table
-capture), each beside a bad input that must fail. It takes about an hour on
+capture), each beside a bad input that must fail. It takes about 40 minutes on
 this machine, most of it in the two mutant checks, against the 20 minutes we
 aim at.
 
