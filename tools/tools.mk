@@ -33,3 +33,7 @@ TOOL_FILES = $(SYNTH_SCRIPT) $(PNR_HOOKS) $(PNR_HOOKS_redshank_ohp) $(EQUIV) too
 # four-state simulation of a netlist with the kit's cell models, for the scan and reset checks
 NETLIST_SIM = tools/netlist_sim.sh
 TOOL_FILES += $(NETLIST_SIM)
+
+# RTL simulation of the unit testbenches, for the saturation checks
+RTL_SIM = tools/rtl_sim.sh
+TOOL_FILES += $(RTL_SIM)
