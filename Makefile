@@ -261,7 +261,7 @@ FORCE:
 CI_OUT := $(BUILD)/ci
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 CI_CHECKS := bench-ohp_port bench-redshank_ohp flow early-ohp_port early-redshank_ohp floorplan floorplan-bad \
-  scan scan-bad reset reset-bad bwt-capture bwt-capture-bad
+  scan scan-bad reset reset-bad saturation saturation-bad bwt-capture bwt-capture-bad
 CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 PLACED_PARTITION = $(BUILD)/ohp_port/8_stitch.def
 
@@ -314,8 +314,9 @@ $(CI_OUT)/floorplan-bad.pass:
 	  echo "failed as it must: $$check"; done
 	@touch $@
 
-# Own checks on the netlist that ci-flow stitched
-$(CI_OUT)/scan.pass $(CI_OUT)/scan-bad.pass $(CI_OUT)/reset.pass $(CI_OUT)/reset-bad.pass: $(CI_OUT)/%.pass:
+# Own checks: scan and reset on the netlist that ci-flow stitched, and counter saturation in RTL
+$(CI_OUT)/scan.pass $(CI_OUT)/scan-bad.pass $(CI_OUT)/reset.pass $(CI_OUT)/reset-bad.pass \
+  $(CI_OUT)/saturation.pass $(CI_OUT)/saturation-bad.pass: $(CI_OUT)/%.pass:
 	@echo "ci: own check $*"
 	$(MAKE) --no-print-directory check-$*$(if $(filter scan,$*),-ohp_port)
 	@touch $@
@@ -386,6 +387,22 @@ check-reset:
 check-reset-bad:
 	$(call run_bad_check,reset_lost,$(RESET_SIM) --netlist $(PORT_NETLIST) --drop-reset igo_valid --out $(CHECKS)/reset_lost,"FAIL  igo_valid" "FAIL reset")
 
+# Counter saturation in RTL simulation: the PM slice's counts and PM_CUT, and
+# the partition's count of lost records, each driven past its top value. The
+# damaged copy of the RTL lets every count wrap and sets the short-count flag
+# one event late.
+SATURATION = $(PIN) python3 scripts/saturation.py --simulator $(RTL_SIM)
+
+check-saturation:
+	$(call run_check,saturation,$(SATURATION) --out $(CHECKS)/saturation)
+
+check-saturation-bad:
+	$(call run_bad_check,saturation_bad,$(SATURATION) --damage tests/cases/saturation_bad.patch --out $(CHECKS)/saturation_bad, \
+	  "FAIL  records lost at one past" "FAIL  near-end counts at one past" "FAIL  far-end counts at one past" \
+	  "FAIL  short count flag after 255 events" "FAIL  PM_CUT of port 2 at one past" "FAIL saturation")
+
+.PHONY: check-saturation check-saturation-bad
+
 check-layout-ohp_port:
 	$(call run_check,layout_ohp_port,$(call run_env,ohp_port) LAYOUT=$(call newest,ohp_port,$(CHECK_LAYOUT_STAGES)) $(LAYOUT_FIGURES))
 
@@ -421,6 +438,7 @@ check-flat-timing-bad:
 	  BLOCK_NETLIST=$(BUILD)/ohp_port/final.v BLOCK_SPEF=$(BUILD)/ohp_port/ohp_port_ss.spef $(PNR) scripts/flat_timing.tcl,"FAIL flat timing func ss")
 
 OWN_CHECKS := check-scan-ohp_port check-scan-redshank_ohp check-scan-bad check-reset check-reset-bad \
+  check-saturation check-saturation-bad \
   check-layout-ohp_port check-layout-redshank_ohp check-layout-bad check-flat-timing check-flat-timing-bad
 
 own-checks:

@@ -486,7 +486,10 @@ channels share a spare bank word, at ``80 + chan/2`` (even ``p``) or
 ``208 + chan/2`` (odd ``p``), bits 127:0 for even ``chan`` and 255:128 for odd:
 level ``L`` has an 8-bit near-end count at ``18L``, an 8-bit far-end count at
 ``18L+8`` and the two defect-second flags at ``18L+16`` and ``18L+17``, and
-bit 126 is set when a short count saturates.
+bit 126 is the saturation flag. A short count saturates when it reaches 255,
+and the event record that brings any of the channel's short counts to 255 sets
+bit 126 in the same update, while 254 events leave it clear. Bit 126 is cleared
+only with the short counts.
 
 A write to ``PM_CMD`` reads and clears one channel as one atomic step. The
 snapshot gets the main word, with bit 254 set when the main word's epoch was

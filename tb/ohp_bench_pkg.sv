@@ -89,6 +89,7 @@ package ohp_bench_pkg;
     int bdi_end;
     int error_level;
     int error_from;
+    int error_to;
     logic [7:0] error_value;
 
     function new(ohp_rng rng);
@@ -101,6 +102,7 @@ package ohp_bench_pkg;
       bdi_end = 1000;
       error_level = -1;
       error_from = 0;
+      error_to = 32'h7FFF_FFFF;
       error_value = 8'h00;
     endfunction
 
@@ -112,7 +114,7 @@ package ohp_bench_pkg;
         if (bdi_levels[level]) bdi[level] = frame >= bdi_frame && frame < bdi_end;
       end
       // a single bit that moves each frame, unless a fixed error is given
-      if (error_level >= 0 && frame >= error_from)
+      if (error_level >= 0 && frame >= error_from && frame < error_to)
         bip_error[error_level] = (error_value != 0) ? error_value : 8'(1 << (frame % 8));
     endfunction
   endclass

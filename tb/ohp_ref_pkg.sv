@@ -762,14 +762,9 @@ package ohp_ref_pkg;
           main_nds[level] |= flags[4 * level + 2];
           main_fds[level] |= flags[4 * level + 3];
         end else begin
-          if (flags[4 * level]) begin
-            if (short_ne[level] != 8'hFF) short_ne[level]++;
-            else short_sat = 1;
-          end
-          if (flags[4 * level + 1]) begin
-            if (short_fe[level] != 8'hFF) short_fe[level]++;
-            else short_sat = 1;
-          end
+          if (flags[4 * level] && short_ne[level] != 8'hFF) short_ne[level]++;
+          if (flags[4 * level + 1] && short_fe[level] != 8'hFF) short_fe[level]++;
+          if (short_ne[level] == 8'hFF || short_fe[level] == 8'hFF) short_sat = 1;
           short_nds[level] |= flags[4 * level + 2];
           short_fds[level] |= flags[4 * level + 3];
         end

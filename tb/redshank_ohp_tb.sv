@@ -71,6 +71,7 @@ module redshank_ohp_tb;
   bit stage_known [3];
   realtime alarm_clear_lo [8][16];
   realtime alarm_clear_hi [8][16];
+  logic [255:0] pm_snapshot;
   int checks;
 
   // Reset-test bookkeeping
@@ -399,6 +400,7 @@ module redshank_ohp_tb;
       snapshot[32 * k +: 32] = data;
       mask[32 * k +: 32] = '1;
     end
+    pm_snapshot = snapshot;
     checks++;
     history = pm.describe(port, chan);
     if (!pm.command(port, chan, lo, hi, snapshot, mask, expected)) begin
@@ -1632,12 +1634,17 @@ module redshank_ohp_tb;
   endtask
 
   // Test: read and clear on both sides of every bank, twice in one second,
-  // then a short count driven past its limit
+  // then a short count driven past its limit, and two to the edge of it
 
   task automatic test_pm_epoch();
     ohp_channel_stream streams [8][4];
     ohp_channel_stream burst;
+    ohp_channel_stream edge_streams [2];
+    ohp_script_policy policy;
     int chan [8][4];
+    int edge_port [2];
+    int edge_chan [2];
+    int edge_events [2];
     logic [127:0] cfg;
 
     // Four channels a port, spread over the IDs. Each bank keeps its own
@@ -1676,22 +1683,60 @@ module redshank_ohp_tb;
     group("second read in the same second");
 
     // Channel 70 of port 5 is not read in this second, so its errored blocks
-    // go to the short counts, well over 255 of them.
+    // go to the short counts, well over 255 of them. Channel 64 of port 2 and
+    // channel 65 of port 6, also unread, run beside it with a BIP-8 error on
+    // level 0 in frames 3 to 256 and 3 to 257, which makes 254 and 255
+    // near-end events.
     foreach (streams[p, j]) streams[p][j].enabled = 0;
     #40;
-    clock_ports(8'h20, 8'h00);
+    clock_ports(8'h64, 8'h00);
     burst = stream(70, 0, random_policy(0, 0, 0, 1000), 0);
     burst.shorten();
     rxd[5].pattern = '{burst, rx_filler[5], rx_filler[5]};
     sink_config_write(5, 70, sink_cfg(7'b0000011, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
+    edge_port = '{2, 6};
+    edge_chan = '{64, 65};
+    edge_events = '{254, 255};
+    for (int i = 0; i < 2; i++) begin
+      policy = new(rng);
+      policy.error_level = 0;
+      policy.error_value = 8'h01;
+      policy.error_from = 3;
+      policy.error_to = 3 + edge_events[i];
+      edge_streams[i] = stream(edge_chan[i], 0, policy, 0);
+      edge_streams[i].shorten();
+      rxd[edge_port[i]].pattern = '{edge_streams[i], rx_filler[edge_port[i]], rx_filler[edge_port[i]]};
+      sink_config_write(edge_port[i], edge_chan[i], sink_cfg(7'b0000001, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
+    end
     burst.enabled = 1;
-    while (burst.frame < 272) @(posedge reg_clk);
-    burst.enabled = 0;
+    foreach (edge_streams[i]) edge_streams[i].enabled = 1;
+    while (burst.enabled || edge_streams[0].enabled || edge_streams[1].enabled) begin
+      @(posedge reg_clk);
+      if (burst.frame >= 272) burst.enabled = 0;
+      foreach (edge_streams[i]) if (edge_streams[i].frame > 3 + edge_events[i]) edge_streams[i].enabled = 0;
+    end
     #700;
     reg_expect(port_addr(5, 16'h801), 32'h0, "PM records lost");
     pm_read(5, 70, 8'hFF);
     pm_read(5, 70, 8'h83);
     group("short counts saturated");
+
+    // The first read returns the flag, bit 255, and moves the short counts
+    // into the main word, where the second read finds them.
+    for (int i = 0; i < 2; i++) begin
+      reg_expect(port_addr(edge_port[i], 16'h801), 32'h0, "PM records lost");
+      pm_read(edge_port[i], edge_chan[i], 8'hFF);
+      checks++;
+      if (pm_snapshot[255] !== (edge_events[i] >= 255))
+        fail($sformatf("short counts of port %0d chan %0d after %0d events: flag %b", edge_port[i], edge_chan[i],
+                       edge_events[i], pm_snapshot[255]));
+      pm_read(edge_port[i], edge_chan[i], 8'h81);
+      checks++;
+      if (pm_snapshot[16:0] !== 17'(edge_events[i]) || pm_snapshot[255] !== 1'b0)
+        fail($sformatf("main word of port %0d chan %0d after %0d short events: count %0d, flag %b", edge_port[i],
+                       edge_chan[i], edge_events[i], pm_snapshot[16:0], pm_snapshot[255]));
+    end
+    group("short counts at 254 and 255");
   endtask
 
   // Test: port 0 alone, for checks that must reach the partition's own
