@@ -84,11 +84,14 @@ commit.
   `bwt_ren` stuck at 1 and `skc_ce` asserted on a configuration read (idle
   memory reads that nothing samples), and the `rx_idle` term of `reg_access`
   (the top clears its request before the decode cycle can see it change).
-- Counter saturation is tested only for the 8-bit short counts. The 17-bit
-  PM counts and the 16-bit counters of the partition and of `PM_CUT` take
-  0.5 to 1 ms to fill, and the register map has no preset. The reference
-  model flags a short count as saturated one event later than the RTL, so
-  exactly 255 events is not checked.
+- The top-level bench saturates only the 8-bit short counts (at 254, 255
+  and over 255 events). The 17-bit PM counts and the 16-bit counters of the
+  partition and of `PM_CUT` take 0.5 to 1 ms of traffic to fill and the
+  register map has no preset, so their saturation is tested in unit benches
+  of `pm_slice` and `pm_queue` (`make check-saturation`), whose port ends are
+  small behavioural models. A 17-bit count is read once at each of its steps
+  (one field a step), and two losses of a `PM_CUT` count in one cycle are
+  not driven.
 - The test of `rx_open` reads STATUS about two `reg_clk` cycles after a short
   `reg_clk` reset; it passed at eight timing offsets, but its margin is
   small.
@@ -123,10 +126,10 @@ The test command is
 which runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the flow of `ohp_port` through scan stitching with its equivalence
 check, `signoff run --early` on both levels, the floorplan and scan check,
-and the project's own short checks (scan shift, reset, backward-table
-capture), each beside a bad input that must fail. It takes about 40 minutes on
-this machine, most of it in the two mutant checks, against the 20 minutes we
-aim at.
+and the project's own short checks (scan shift, reset, counter saturation,
+backward-table capture), each beside a bad input that must fail. It took
+about 25 minutes on this machine at the last landing, most of it in the two
+mutant checks, against the 20 minutes we aim at.
 
 `make ohp_port-route ohp_port-views` builds the partition to GDS and its
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
@@ -134,7 +137,8 @@ session of its own), and `make redshank_ohp-route` the top to GDS on them.
 `make signoff` is the release run: both levels from the sources to GDS and
 views, the sign-off command on each, and the own checks. `make own-checks`
 runs the project's own checks on what the flow has built:
-scan shift through every chain, the four-state reset check, the layout
+scan shift through every chain, the four-state reset check, counter
+saturation in RTL unit benches, the layout
 figures of each level (hold cells, SLVT share, utilization, channels, skew
 and insertion), and flat timing across the hierarchy in both modes at SS and
 FF. Results go to `build/`, and a stage is redone only when the content of
