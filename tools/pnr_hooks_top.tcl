@@ -14,3 +14,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 proc even_clock_trees {max_skew} {
   repair_clock_tree -max_skew $max_skew
 }
+
+# Setup repair on failing paths alone. Sized whole for area as well, as the
+# router does by default before detailed routing, the top lost 3,089 buffers
+# that hold repair then had to make up for, and hold cells rose from 9.3% to
+# 10.8% of the area (r27).
+proc repair_setup_paths {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells
+}
+
+# Hold repair on extracted wires pads only the ends under the margin. Left to
+# keep slack in hand at the ends that met it as well, it took 391 to 532 um2
+# of hold cells (7.9 to 10.4%, r33 to r36), against 114 um2 without (r37).
+proc repair_routed {rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $rules]
+}
