@@ -444,8 +444,11 @@ clock pins, the memories and the top's flops. The top balances each port
 clock's memory pins to the partition's internal insertion delay, as the
 partition's timing view gives it.
 
-``reg_clk`` enters at the west end and runs on M7 to its mux in the middle of
-the strip, from where its spine reaches both ends. A balanced trunk takes
+``reg_clk`` enters at the west end at the height of the top band and runs
+along the band to its mux in the middle of the strip, from where its tree
+reaches both ends. From the south-west corner it took 150 um more wire and
+reached its last flops at 638 ps at SS (run r25), against 577 to 581 ps from
+the band (r27 onwards). A balanced trunk takes
 ``scan_clk`` from its pin to the 17 muxes. In shift each crossing becomes a
 path on one clock that is checked for hold, so the 17 trees must agree at
 their leaves, not at their roots. We delay each mux's scan input until the

@@ -64,3 +64,15 @@ r25,2026-12-21,redshank_ohp,detail_route,0.179,0.000,0.009,0,0,5028.0,43314,403c
 r21,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,6a48ff5,whole run with --record: SIGNOFF PASS (26 checks); mutants 29/30 and 19/20; coverage 99.3% lines and 98.6% branches
 r26,2026-12-21,redshank_ohp,detail_route,0.182,0.000,0.006,0,0,5027.8,43095,ec23a9f,partition clock pins aimed 100 ps ahead at FF: flat scan_clk skew 89.6 ps at SS but flat hold -7 ps at mgmt_rdata[31] in shift at FF; not kept
 r25,2026-12-21,redshank_ohp,signoff,-0.112,,-0.202,,0,5028.0,43314,403ccf3,whole run with --record: SIGNOFF OPEN (28 pass; slack open on the framer and fabric ports only); DRC and LVS pass
+r27,2026-12-21,redshank_ohp,detail_route,0.186,0.000,0.009,0,0,4806.3,41249,b326c5d,reg_clk pin at the top band's height: insertion 577 ps; setup repair's area recovery kept (3089 buffers removed); hold cells 10.8%; flat shift hold -22 ps at mgmt_rdata; not kept
+r28,2026-12-21,redshank_ohp,detail_route,0.186,0.000,0.005,0,0,5137.8,44882,b326c5d,r27 with setup repair on failing paths only; trunk aim 100 ps; shift output margin of the wrong sign (loosened); hold cells 10.9%; not kept
+r29,2026-12-21,redshank_ohp,detail_route,0.182,0.000,0.003,0,0,5131.5,44893,b326c5d,r28 with trunk aim 90 ps and no output margin: hold cells 10.7%; not kept
+r30,2026-12-21,redshank_ohp,detail_route,0.186,0.000,0.004,0,0,5243.8,44554,b326c5d,r29 with only HB3 and HB4 offered to hold repair: hold cells 12.6%; not kept
+r31,2026-12-21,redshank_ohp,detail_route,0.186,0.000,0.005,0,0,5175.2,43585,b326c5d,r28 with only HB3 and HB4 offered to hold repair: hold cells 11.5%; not kept
+r32,2026-12-21,redshank_ohp,detail_route,0.186,0.000,-0.004,0,0,4996.0,42657,b326c5d,r28 with hold margin 0: hold cells 8.3%; final hold -4.3 ps at ego2_data[102] in shift at FF; not kept
+r33,2026-12-21,redshank_ohp,detail_route,0.181,0.000,0.005,0,0,4971.5,42365,b326c5d,r29 with hold margin 0: hold cells 7.9%; flat shift hold -12 ps at mgmt_rdata; not kept
+r34,2026-12-21,redshank_ohp,detail_route,0.182,0.000,0.005,0,0,5055.2,43787,b326c5d,r33 with hold margin 2 and the loosening output margin: hold cells 9.4%; not kept
+r36,2026-12-21,redshank_ohp,detail_route,0.181,0.000,0.011,0,0,5111.7,44640,b326c5d,r33 with top-flop outputs holding 80 ps longer in shift: hold cells 10.4%; not kept
+r37,2026-12-21,redshank_ohp,detail_route,0.187,0.000,-0.006,0,0,4694.2,37800,b326c5d,r36 with hold repair padding only the ends under its margin (3 ps): hold cells 2.4%; flat shift hold -14 ps at ego7_wpos; sign-off hold -1.8 ps in shift at FF; not kept
+r38,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.003,0,0,4759.3,38773,b326c5d,r37 with partition outputs holding 30 ps longer in shift: hold cells 3.8%; flat timing met in all four runs; scan_clk skew 94.6 ps at SS
+r39,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.008,0,0,4829.3,39709,7d66cdc,r38 with the repair's hold margin at 8 ps: hold cells 5.2%; reg_clk insertion 580.9 ps; flat timing met in all four runs; flat scan_clk skew 94.5 ps at SS; layout figures all met

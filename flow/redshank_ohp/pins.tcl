@@ -19,10 +19,14 @@ proc pin_layer {iterm} {
   return {}
 }
 
-# management, reset and test pins on the west end, scan_clk mid-south
-set west [expand_ports [list {reg_clk reg_rst_n mgmt_req mgmt_wr mgmt_addr mgmt_wdata mgmt_tick mgmt_ack mgmt_rdata mgmt_irq test_mode scan_en}]]
+# management, reset and test pins on the west end, scan_clk mid-south.
+# reg_clk enters at the height of the top band, in line with its mux at
+# mid-strip: from the south-west corner (r25) its wire to the mux ran 150 um
+# further, and its last registers missed the insertion limit at SS.
+set west [expand_ports [list {reg_rst_n mgmt_req mgmt_wr mgmt_addr mgmt_wdata mgmt_tick mgmt_ack mgmt_rdata mgmt_irq test_mode scan_en}]]
 set core [fp::core]
-place_side_pins west $west $west_layers [lindex $core 1] [lindex $core 3]
+place_side_pins west $west $west_layers [lindex $core 1] [fp::band_y]
+place_side_pin west reg_clk M6 [expr {[fp::band_y] + $fp::band / 2}]
 place_edge_pin south scan_clk M5 [expr {$die_width / 2}]
 
 # the top's own chains at the south of the west end

@@ -14,7 +14,7 @@ record_closure tree
 # put 7% of the area into hold cells, mostly on shift paths into and out of
 # the partitions that the balanced trunk then set right (r20).
 repair_limits_lifted $slew_margin $scan_enable_port $modes
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_paths $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

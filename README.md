@@ -10,9 +10,9 @@ under the top `redshank_ohp`, which holds the 28 SRAMs, the register port, the
 PM engine and the alarm summary. It is signed off in modes `func` and `shift`
 at the SS and FF corners.
 
-![Routed top, run r25](doc/images/redshank_ohp_routed.png)
+![Routed top, run r39](doc/images/redshank_ohp_routed.png)
 
-The routed top of run r25, 782 x 160 um: the management end on the west,
+The routed top of run r39, 782 x 160 um: the management end on the west,
 then the ports in pairs, each pair's memory columns and shared PM bank
 between its two partitions, and the top band along the north edge. The
 routed port partition of run r21 is in
