@@ -464,7 +464,14 @@ each end for derates and the reference register, so it is aimed at 90 ps
 ahead, which puts the partition's own leaves close to the top's. The delay
 cells grow 1.8 times from FF to SS while ``reg_clk``'s wires do not, so at SS
 the partitions' leaves end up to about 35 ps behind the top's latest flops
-(run r25).
+(584 against 551 ps in run r39), and ``scan_clk`` spreads 94.5 ps over both
+levels' registers there.
+
+Flat, the shift budgets count from a register near the mean of all
+registers, nearly all of them in the partitions, whose leaves arrive 30 ps
+(FF) and 77 ps (SS) after the mean of the top's flops. The repair on
+extracted wires therefore has the top flops' outputs hold 80 ps longer and
+the partitions' outputs 30 ps longer in shift than the constraints ask.
 
 Register groups with an enable are gated through ``clk_gate``, whose test
 enable is ``scan_en``. Memory chip enables are held low while ``test_mode`` is
