@@ -4,6 +4,12 @@
 // same word returns a torn word: each bit is the old or the new value at
 // random. This covers writes shortly before and shortly after the read edge,
 // so the testbench can show that no torn word is ever used.
+//
+// The model also checks the backward table's read schedule (specification,
+// Slot schedules): datapath and register reads take six offsets of a slot and
+// leave two in a row free, so in every 8 consecutive rclk cycles the read port
+// rests for two cycles in a row. A read with nothing to serve breaks the rule
+// and stops the simulation with an error.
 module fakeregfile_128x64 (
   input  wire        wclk,
   input  wire        wen_in,
@@ -26,6 +32,8 @@ module fakeregfile_128x64 (
   reg        read_pending;
   reg [63:0] read_old;
   integer    torn_reads;
+  reg        read_before;
+  integer    since_rest;
 
   function [63:0] mix_bits(input [63:0] a, input [63:0] b);
     reg [63:0] pick;
@@ -38,6 +46,8 @@ module fakeregfile_128x64 (
   initial begin
     read_pending = 1'b0;
     torn_reads = 0;
+    read_before = 1'b0;
+    since_rest = 0;
     read_time = -1.0e9;
     for (int i = 0; i < 128; i++) begin
       write_time[i] = -1.0e9;
@@ -72,6 +82,19 @@ module fakeregfile_128x64 (
         rdata_out <= mem[raddr_in];
       end
     end
+  end
+
+  // read schedule: two cycles in a row without a read in every 8
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b1 && !read_before) begin
+      since_rest = 0;
+    end else begin
+      since_rest = since_rest + 1;
+      if (since_rest == 8) begin
+        $error("%m: backward table read in 8 cycles without two free cycles in a row, against the slot schedule");
+      end
+    end
+    read_before = (ren_in === 1'b1);
   end
 
 endmodule
