@@ -23,6 +23,11 @@ set_mode shift
 set added [balance_scan_pins [scene_name shift fast] $scan_delay_cell $scan_delay_step $scan_pin_offset 1 {}]
 set_mode [lindex $modes 0]
 puts "scan_clk delay cells on extracted wires: [llength $added]"
+# A delay cell takes both scan inputs of a mux, which the tree may have fed
+# from two leaves; the leaf buffer of the second is then left without a load
+# (ten in r39) and goes.
+set idle [remove_loadless_buffers clkbuf_*_scan_clk]
+puts "scan_clk buffers left without a load and removed: [llength $idle]"
 set block [ord::get_db_block]
 foreach name $added {
   set inst [$block findInst $name]
@@ -36,7 +41,7 @@ foreach name $added {
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-if {[llength $added]} {
+if {[llength $added] || [llength $idle]} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/route_drc.rpt -verbose 1
 }

@@ -90,3 +90,54 @@ proc balance_scan_pins {scene master step_ps offset_ps rounds refresh} {
   }
   return $added
 }
+
+# Buffers of a clock tree whose output has no load, named by pattern; each
+# goes with its output net, and its input net loses its wire so that it routes
+# again. A parent left without a load goes in the next round. Returns their
+# names.
+proc remove_loadless_buffers {pattern} {
+  set block [ord::get_db_block]
+  set removed {}
+  while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set loads 0
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        lappend outputs $net
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$net getBTerms]]
+      }
+      if {$loads == 0} {
+        lappend idle $inst $outputs
+      }
+    }
+    if {![llength $idle]} {
+      return $removed
+    }
+    foreach {inst outputs} $idle {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
