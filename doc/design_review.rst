@@ -95,10 +95,10 @@ every fix. Bench runs are named by their ``+test`` argument.
      - ``scan_clk`` pin in the middle of the south edge, ``reg_clk`` mux in
        the middle of the strip, port muxes beside their clock pins. Each mux's
        scan input is delayed so that the leaf arrivals of all 17 trees match.
-     - Run r39: hold met in both modes at
-       both corners, flat and at the top; hold cells 5.2% of the top's area
+     - Run r40: hold met in both modes at
+       both corners, flat and at the top; hold cells 4.9% of the top's area
        and 6.6% of the partition's. In shift at SS ``scan_clk`` spreads
-       94.5 ps over all 61,460 registers, and reaches them within 584 ps
+       93.2 ps over all 61,460 registers, and reaches them within 582 ps
        (110.4 ps of skew in r25)
    * - DR-9 Port output budgets leave no room for insertion delay
      - Counting the 450 ps fabric budget from the clock pin, 600 ps of

@@ -464,7 +464,7 @@ each end for derates and the reference register, so it is aimed at 90 ps
 ahead, which puts the partition's own leaves close to the top's. The delay
 cells grow 1.8 times from FF to SS while ``reg_clk``'s wires do not, so at SS
 the partitions' leaves end up to about 35 ps behind the top's latest flops
-(584 against 551 ps in run r39), and ``scan_clk`` spreads 94.5 ps over both
+(581 against 551 ps in run r40), and ``scan_clk`` spreads 93.2 ps over both
 levels' registers there.
 
 Flat, the shift budgets count from a register near the mean of all

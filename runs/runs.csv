@@ -76,3 +76,6 @@ r36,2026-12-21,redshank_ohp,detail_route,0.181,0.000,0.011,0,0,5111.7,44640,b326
 r37,2026-12-21,redshank_ohp,detail_route,0.187,0.000,-0.006,0,0,4694.2,37800,b326c5d,r36 with hold repair padding only the ends under its margin (3 ps): hold cells 2.4%; flat shift hold -14 ps at ego7_wpos; sign-off hold -1.8 ps in shift at FF; not kept
 r38,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.003,0,0,4759.3,38773,b326c5d,r37 with partition outputs holding 30 ps longer in shift: hold cells 3.8%; flat timing met in all four runs; scan_clk skew 94.6 ps at SS
 r39,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.008,0,0,4829.3,39709,7d66cdc,r38 with the repair's hold margin at 8 ps: hold cells 5.2%; reg_clk insertion 580.9 ps; flat timing met in all four runs; flat scan_clk skew 94.5 ps at SS; layout figures all met
+r40,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.008,0,0,4816.2,39523,c3b8352,r39 with the scan_clk buffers that the trunk's delay cells leave without a load removed (11) and their input nets routed again: no loadless buffer left; hold cells 4.9%
+r40,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,ff7a234,layout of r21 rebuilt by make; whole run with --record on the bench that checks the slot schedules: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20
+r40,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,c3b8352,whole run with --record: SIGNOFF OPEN (28 passed; open: slack, the four tool rows only); mutants 29/30 and 20/20; shift hold at FF +2.0 ps; IR 1.27/1.34%

@@ -20,16 +20,16 @@ redshank_ohp,bench_egress_latency_cycles,9
 redshank_ohp,bench_ingress_latency_cycles,9
 redshank_ohp,bench_sim_time_ns,6798
 redshank_ohp,bench_throughput_gbps,128
-redshank_ohp,cell_area_um2,5028.03
+redshank_ohp,cell_area_um2,4816.18
 redshank_ohp,core_area_um2,121193
 redshank_ohp,die_area_um2,125245
 redshank_ohp,excepted_endpoints,4308
 redshank_ohp,exceptions,20
-redshank_ohp,hold_slack_ns,-0.202424
+redshank_ohp,hold_slack_ns,-0.192839
 redshank_ohp,max_delays_ns,6.6
 redshank_ohp,period_ns,1
-redshank_ohp,power_mw,262.923
-redshank_ohp,setup_slack_ns,-0.111632
+redshank_ohp,power_mw,262.578
+redshank_ohp,setup_slack_ns,-0.111634
 redshank_ohp,synth_cells,22442
 redshank_ohp,timed_endpoints,42130
-redshank_ohp,wire_length_um,608909
+redshank_ohp,wire_length_um,607006

@@ -10,9 +10,9 @@ under the top `redshank_ohp`, which holds the 28 SRAMs, the register port, the
 PM engine and the alarm summary. It is signed off in modes `func` and `shift`
 at the SS and FF corners.
 
-![Routed top, run r39](doc/images/redshank_ohp_routed.png)
+![Routed top, run r40](doc/images/redshank_ohp_routed.png)
 
-The routed top of run r39, 782 x 160 um: the management end on the west,
+The routed top of run r40, 782 x 160 um: the management end on the west,
 then the ports in pairs, each pair's memory columns and shared PM bank
 between its two partitions, and the top band along the north edge. The
 routed port partition of run r21 is in
@@ -22,44 +22,44 @@ routed port partition of run r21 is in
 
 Both levels are routed to GDS with no router violation, and hold is met in
 both modes at both corners within the hold-cell budgets. The port partition
-`ohp_port` is signed off (SIGNOFF PASS, run r21). The top is **not signed
-off**: its sign-off run ends OPEN (r25), with 28 checks passed, DRC and LVS
-among them, and every open item stands, with its figure, in
-[signoff/pending](signoff/pending). The main ones:
+`ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
+`make` and signed off again as r40 with the current testbench). The top is
+**not signed off**: its sign-off run ends OPEN (r40), and every open item
+stands, with its figure, in [signoff/pending](signoff/pending). The main
+ones:
 
 - At the top, sign-off counts the framer and fabric budgets from the clock
   pins, because the port registers lie inside the partitions, whose timing
   views it leaves out of the budgets' reference. Output setup then misses by
-  112 ps and input hold by 202 ps at SS (r25). This is listed as a fault of the
+  112 ps and input hold by 193 ps at SS (r40). This is listed as a fault of the
   command; our flat timing check, which reads the partitions' netlists and
   counts from those registers, meets setup and hold in both modes at both
   corners.
-- `reg_clk` reaches its last registers at 638 ps at SS (limit 600), and in
-  shift `scan_clk` spreads 110.4 ps over both levels' registers at SS
-  (limit 100).
 - The cell counts differ from plan (below), and the locked limits state
   twice the specification's planned counts.
 
+Every own check of both levels passes on r21 and r40 (`make own-checks`).
+
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r21 sign-off | 6a48ff5 |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r21 sign-off | 6a48ff5 |
-| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 sign-off | e4d42cc |
-| Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +1 ps | r25 flat timing | 403ccf3 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -202 ps (tool fault, open); every other path met | r25 sign-off | 403ccf3 |
-| Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 47.4 ps; `reg_clk` 63.2 ps; `scan_clk` in shift 110.4 ps (open) | r21, r25 | 403ccf3 |
-| Insertion delay | 600 ps | partition 216.6 ps; flat `scan_clk` 594.2 ps; `reg_clk` 638.4 ps (open) | r21, r25 | 403ccf3 |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r40 sign-off | ff7a234 |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r40 sign-off | ff7a234 |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r40 sign-off | ff7a234 |
+| Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +5 ps | r40 flat timing | c3b8352 |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 sign-off | c3b8352 |
+| Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 42.1 ps; `reg_clk` 47.0 ps; `scan_clk` in shift, flat, 93.2 ps | r21, r40 | c3b8352 |
+| Insertion delay | 600 ps | partition 216.6 ps; port clocks flat 344.4 ps; `reg_clk` 580.9 ps; `scan_clk` flat 581.3 ps | r21, r40 | c3b8352 |
 | Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
-| Hold buffers, `redshank_ohp` | 10% of cell area | 9.3% | r25 | 403ccf3 |
-| SLVT share | 32% of cells | 0% | r21, r25 | 403ccf3 |
+| Hold buffers, `redshank_ohp` | 10% of cell area | 4.9% | r40 | c3b8352 |
+| SLVT share | 32% of cells | 0% | r21, r40 | c3b8352 |
 | Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
-| Plain channels | 12 um | 5.04 um | r25 | 403ccf3 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r25 | 403ccf3 |
-| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 sign-off | e4d42cc |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r25 sign-off | 403ccf3 |
-| DRC and LVS | clean | pass on both levels | r21, r25 sign-off | 403ccf3 |
+| Plain channels | 12 um | 5.04 um | r40 | c3b8352 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r40 | c3b8352 |
+| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r40 sign-off | ff7a234 |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 sign-off | c3b8352 |
+| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r40 sign-off | c3b8352 |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
-| Cells, top's own logic | about 16,000 | 22,442 synthesised | r25 | 403ccf3 |
+| Cells, top's own logic | about 16,000 | 22,442 synthesised, 39,523 routed | r40 sign-off | c3b8352 |
 
 Neither cell count is on plan with `LEVEL_ENGINES` in its accepted range of
 4 to 7: a level engine is only about 120 cells, so the partition has 15,366
@@ -70,8 +70,8 @@ the planned 165 x 1,000 um. The SRAM views are typical-only, so every figure
 that rests on their timing is an estimate.
 
 The testbench reaches 99.3% of the RTL's lines and 98.6% of its branches on
-the partition, and catches 29 of 30 and 19 of 20 drawn mutants there and 28
-of 30 and 20 of 20 at the top. Coverage is part of CI.
+the partition, and catches 30 of 30 and 19 of 20 drawn mutants there and 29
+of 30 and 20 of 20 at the top (r40 sign-off). Coverage is part of CI.
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -79,11 +79,13 @@ commit.
 
 ### Known weaknesses
 
-- Four mutants survive, none visible in RTL simulation: `reg_xing` raised
-  inverted (it only reorders two synchronisers that resolve together),
-  `bwt_ren` stuck at 1 and `skc_ce` asserted on a configuration read (idle
-  memory reads that nothing samples), and the `rx_idle` term of `reg_access`
-  (the top clears its request before the decode cycle can see it change).
+- Two mutants survive (r40), neither visible in RTL simulation: `reg_xing`
+  raised inverted (it only reorders two synchronisers that resolve
+  together), and the `rx_idle` term of `reg_access` (the top toggles its
+  request only after the acknowledge, so the decode cycle never sees it
+  change). The two that survived as idle memory reads (`bwt_ren` stuck at 1,
+  `skc_ce` set in free offsets) are now caught by the memory models' check of
+  the slot schedule.
 - The top-level bench saturates only the 8-bit short counts (at 254, 255
   and over 255 events). The 17-bit PM counts and the 16-bit counters of the
   partition and of `PM_CUT` take 0.5 to 1 ms of traffic to fill and the
@@ -97,9 +99,17 @@ commit.
   small.
 - The short-count test uses shortened frames of one cell each, which keep
   the overhead words but not the frame's length.
-- Seven `scan_clk` leaf buffers of the top drive no load, and the flat
-  timing check counts 779 drivers without a load (unused adder and buffer
-  outputs) apart from its annotation figure.
+- The flat timing check counts 772 drivers without a load apart from its
+  annotation figure: each is one output of a full adder whose other output
+  is used (96 in each partition, 4 at the top, r40). No cell of either level
+  is without a load.
+- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40, at
+  `u_pm_slice3` from a partition's PM record), where the router's own
+  extracted timing read 8 ps.
+- The top's repair on extracted wires asks outputs to hold longer in shift
+  than the constraints do (80 ps for the top's flops, 30 ps for the
+  partitions'), because flat the shift budgets count from the partitions'
+  leaves. The figures come from r27 and are not derived again in each run.
 
 ## Repository
 
