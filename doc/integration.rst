@@ -213,10 +213,32 @@ length. No chain crosses a clock tree, and none ends on a synchroniser's first
 stage. Clock gates are open while ``scan_en`` is high. Chain lengths and
 polarities come from the stitched netlist and are delivered with it.
 
-Chain lengths: to be measured.
+Chain lengths, measured by the scan shift check on the routed netlists of
+run r40 (61,432 scan flops in 34 chains):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Flops each
+     - Output
+   * - ``4p``, ``4p+1``
+     - 2,363
+     - inverted
+   * - ``4p+2``, ``4p+3``
+     - 1,189
+     - inverted
+   * - 32, 33
+     - 2,300
+     - not inverted
 
 Status
 ------
 
-No level has been synthesized or placed, and no hand-off view has been built
-yet. All figures on this page are planned.
+Both levels are routed to GDS (partition run r21, top run r40), and ``make``
+builds every hand-off view listed above from the sources. The partition is
+signed off; the top's sign-off ends open on the framer and fabric port
+budgets, for the reason given under `Timing views and budgets`_, and the
+README lists every open item with its figure. Timing and power figures that
+rest on the SRAMs' typical views remain estimates.

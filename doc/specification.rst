@@ -404,7 +404,12 @@ The level engines move the partition's size most. The first synthesis sets
 ``LEVEL_ENGINES`` within its range to bring the partition nearest 24,000
 cells, and sets the final figures here.
 
-``LEVEL_ENGINES`` and cells after the first synthesis: to be measured.
+The first synthesis (run r01) set ``LEVEL_ENGINES`` to 7, the top of its
+range, since a level engine is only about 120 cells: the partition
+synthesises to 15,601 cells (15,366 at 4) and routes to 20,926 (run r21).
+The top's own logic synthesises to 22,442 cells and routes to 39,523 with its
+clock trees and repair buffers (run r40), so the routed block holds 206,931
+cells against the planned 208,000.
 
 Clocks and modes
 ----------------
@@ -705,6 +710,6 @@ Resets
 Status
 ------
 
-No level has been synthesized or placed yet. All sizes, areas and timing
-figures on this page are planned, and those that rest on the SRAM models are
-estimates.
+Both levels are synthesized and routed to GDS (partition run r21, top run
+r40). Figures on this page that name a run were measured in it; the others
+are planned. Those that rest on the SRAM models are estimates.
