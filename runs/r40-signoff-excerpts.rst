@@ -5,10 +5,10 @@ Rebuild
 -------
 
 Both levels were built again by ``make`` from an empty build folder at
-commit b0cb6c8. The partition came out as in r21 (final setup +0.012 ns,
-hold +0.031 ns at SS and +0.005 ns at FF, 20,926 cells, hold cells 6.6%) and
-the top as in r39 (setup +0.187 ns, hold +0.031 and +0.008 ns, 39,709 cells,
-hold cells 5.2%), figure for figure.
+commit 350bcdd, whose flow is that of b0cb6c8. The partition came out as in
+r21 (final setup +0.012 ns, hold +0.031 ns at SS and +0.005 ns at FF, 20,926
+cells, hold cells 6.6%) and the top as in r39 (setup +0.187 ns, hold +0.031
+and +0.008 ns, 39,709 cells, hold cells 5.2%), figure for figure.
 
 Bench
 -----
@@ -119,3 +119,14 @@ blocks break too, which the command does not judge.
    coverage | lines                | pass | 99.136 %, 1148 of 1158 covered
    coverage | branches             | pass | 98.349 %, 536 of 545 covered
    goals | bench_throughput_gbps | pass | 128
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of commit 257563b, with a build folder of
+its own, took 83 minutes on this machine. It rebuilt both levels with the
+figures above (partition as r21; top as r40, 11 loadless buffers removed,
+39,523 cells), and ended with ``SIGNOFF PASS ohp_port: 26 passed``,
+``SIGNOFF OPEN redshank_ohp (not signed off): 28 passed; open: slack``, and
+every own check passing with each bad input failing. The make target
+therefore exits with a failure: the top is not signed off.

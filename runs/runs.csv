@@ -79,3 +79,4 @@ r39,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.008,0,0,4829.3,39709,7d66
 r40,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.008,0,0,4816.2,39523,c3b8352,r39 with the scan_clk buffers that the trunk's delay cells leave without a load removed (11) and their input nets routed again: no loadless buffer left; hold cells 4.9%
 r40,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,ff7a234,layout of r21 rebuilt by make; whole run with --record on the bench that checks the slot schedules: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20
 r40,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,c3b8352,whole run with --record: SIGNOFF OPEN (28 passed; open: slack, the four tool rows only); mutants 29/30 and 20/20; shift hold at FF +2.0 ps; IR 1.27/1.34%
+r40,2026-12-21,both,release,,,,,,,,257563b,make signoff in a fresh clone: 83 min; both levels rebuilt figure for figure; ohp_port SIGNOFF PASS; redshank_ohp SIGNOFF OPEN (tool rows only); every own check passes

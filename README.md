@@ -145,7 +145,9 @@ mutant checks, against the 20 minutes we aim at.
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
 session of its own), and `make redshank_ohp-route` the top to GDS on them.
 `make signoff` is the release run: both levels from the sources to GDS and
-views, the sign-off command on each, and the own checks. `make own-checks`
+views, the sign-off command on each, and the own checks. In a fresh clone it
+took 83 minutes on this machine (commit 257563b), and it fails for as long
+as the top's sign-off is open. `make own-checks`
 runs the project's own checks on what the flow has built:
 scan shift through every chain, the four-state reset check, counter
 saturation in RTL unit benches, the layout
