@@ -265,10 +265,16 @@ CI_CHECKS := bench-ohp_port bench-redshank_ohp flow early-ohp_port early-redshan
 CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 PLACED_PARTITION = $(BUILD)/ohp_port/8_stitch.def
 
+# The two sign-off runs on the RTL and the partition's flow share no file, so
+# they run side by side, each one's output kept together; the other checks
+# read the flow's results and follow one at a time.
+CI_FIRST := bench-ohp_port bench-redshank_ohp flow
+
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) -k -j1 --no-print-directory $(CI_CHECKS:%=$(CI_OUT)/%.pass) || true
+	@$(MAKE) -k -j3 -Otarget --no-print-directory $(CI_FIRST:%=$(CI_OUT)/%.pass) || true
+	@$(MAKE) -k -j1 --no-print-directory $(filter-out $(CI_FIRST:%=$(CI_OUT)/%.pass),$(CI_CHECKS:%=$(CI_OUT)/%.pass)) || true
 	@passed=$$(ls $(CI_OUT) | grep -c '\.pass$$'); \
 	  echo "$$passed passed, $$(($(words $(CI_CHECKS)) - passed)) failed"; \
 	  test $$passed -eq $(words $(CI_CHECKS))
