@@ -137,9 +137,11 @@ which runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the flow of `ohp_port` through scan stitching with its equivalence
 check, `signoff run --early` on both levels, the floorplan and scan check,
 and the project's own short checks (scan shift, reset, counter saturation,
-backward-table capture), each beside a bad input that must fail. It took
-about 25 minutes on this machine at the last landing, most of it in the two
-mutant checks, against the 20 minutes we aim at.
+backward-table capture), each beside a bad input that must fail. The two
+sign-off runs and the partition's flow run side by side, and the rest one at
+a time. It took 15 minutes on this machine at the last landing (a fresh
+clone with an empty HOME), most of it in the top's mutant check, against the
+20 minutes we aim at.
 
 `make ohp_port-route ohp_port-views` builds the partition to GDS and its
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
