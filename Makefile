@@ -405,7 +405,7 @@ check-saturation:
 check-saturation-bad:
 	$(call run_bad_check,saturation_bad,$(SATURATION) --damage tests/cases/saturation_bad.patch --out $(CHECKS)/saturation_bad, \
 	  "FAIL  records lost at one past" "FAIL  near-end counts at one past" "FAIL  far-end counts at one past" \
-	  "FAIL  short count flag after 255 events" "FAIL  PM_CUT of port 2 at one past" "FAIL saturation")
+	  "FAIL  short count flag after 255 events" "FAIL  PM_CUT of port 2 at two in one cycle from 2^16-2" "FAIL saturation")
 
 .PHONY: check-saturation check-saturation-bad
 

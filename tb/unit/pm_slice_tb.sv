@@ -393,6 +393,39 @@ module pm_slice_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  // Two losses of one port in one cycle: a record is held while the next
+  // request waits behind it, and rx_up falls. A PM_CMD runs meanwhile, so
+  // that the held record is not taken first.
+
+  task automatic double_off(input int side);
+    int cycles;
+    cycles = 0;
+    while (!(dut.hold_valid[side] && dut.waiting[side]) && cycles < 40) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (!(dut.hold_valid[side] && dut.waiting[side])) begin
+      wrong++;
+      $display("FAIL  PM_CUT of port %0d: no record held with the next one waiting within 40 cycles", port_of(side));
+      return;
+    end
+    rx_up[side] = 1'b0;
+    port_reset[side] = 1'b1;
+    repeat (4) @(negedge clk);
+    port_reset[side] = 1'b0;
+    rx_up[side] = 1'b1;
+  endtask
+
+  task automatic double_events(input logic [1:0] sides);
+    logic [255:0] snapshot;
+    fork
+      pm_command(0, 5, snapshot);
+      if (sides[0]) double_off(0);
+      if (sides[1]) double_off(1);
+    join
+    repeat (4) @(negedge clk);
+  endtask
+
   task automatic cut_check(input string step, input int events [2]);
     int value;
     int expected;
@@ -418,18 +451,23 @@ module pm_slice_tb;
     cut_events(1, 1);
     events = '{1, 1};
     cut_check("1", events);
-    cut_events(CUT_FULL - 2, CUT_FULL - 2);
+    double_events(2'b11);
+    events = '{3, 3};
+    cut_check("3, the last two in one cycle", events);
+    cut_events(CUT_FULL - 4, CUT_FULL - 4);
     events = '{CUT_FULL - 1, CUT_FULL - 1};
     cut_check("2^16-2", events);
+
+    double_events(2'b01);
+    cut_events(0, 1);
+    events = '{CUT_FULL + 1, CUT_FULL};
+    cut_check("two in one cycle from 2^16-2 on the even port and one on the odd", events);
     cut_events(1, 1);
-    events = '{CUT_FULL, CUT_FULL};
-    cut_check("2^16-1", events);
-    cut_events(1, 1);
-    events = '{CUT_FULL + 1, CUT_FULL + 1};
-    cut_check("one past 2^16-1", events);
+    events = '{CUT_FULL + 2, CUT_FULL + 1};
+    cut_check("one more on each port", events);
     cut_events(2, 2);
-    events = '{CUT_FULL + 3, CUT_FULL + 3};
-    cut_check("three past 2^16-1", events);
+    events = '{CUT_FULL + 4, CUT_FULL + 3};
+    cut_check("two more on each port", events);
 
     // a write to PM_CUT of one port clears that port alone
     cut_clear(0);
@@ -438,6 +476,9 @@ module pm_slice_tb;
     cut_events(1, 0);
     events = '{1, CUT_FULL + 3};
     cut_check("one after the clear", events);
+    double_events(2'b11);
+    events = '{3, CUT_FULL + 5};
+    cut_check("two more in one cycle on each port", events);
   endtask
 
   // run

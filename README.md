@@ -92,8 +92,10 @@ commit.
   register map has no preset, so their saturation is tested in unit benches
   of `pm_slice` and `pm_queue` (`make check-saturation`), whose port ends are
   small behavioural models. A 17-bit count is read once at each of its steps
-  (one field a step), and two losses of a `PM_CUT` count in one cycle are
-  not driven.
+  (one field a step). The `PM_CUT` test reaches two losses in one cycle (a
+  held record and the next request behind it, when the port's rx domain
+  resets) only while a `PM_CMD` holds the slice's slots, and reads the
+  bench's view of the slice's flops to find that cycle.
 - The test of `rx_open` reads STATUS about two `reg_clk` cycles after a short
   `reg_clk` reset; it passed at eight timing offsets, but its margin is
   small.
