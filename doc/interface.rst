@@ -393,6 +393,10 @@ Global registers
      - R, W clears
      - event records of port ``p`` cut off by a reset (16 bits)
 
+Other global addresses, and the addresses 0x0100 to 0x7FFF, read 0 and ignore
+writes. ``PM_SNAP`` reads 0 from a ``reg_clk`` reset until the first
+``PM_CMD`` after it has ended.
+
 Port window
 ~~~~~~~~~~~
 

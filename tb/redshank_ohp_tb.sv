@@ -1103,12 +1103,13 @@ module redshank_ohp_tb;
     end
 
     // Sink configuration one port at a time, with only that port clocked.
-    // Action channel of level L: TIM and action on L alone.
+    // Action channel of level L: TIM and action on L alone. C of port 6 has
+    // its payload forced to AIS.
     for (int p = 0; p < 8; p++) begin
       clock_ports(8'(1 << p), 8'h00);
       sink_config_write(p, base, sink_cfg(7'h7F, (p % 3 == 0) ? 7'b0100100 : 7'h00, 7'h00, 7'h7F, 2'd0, 32'(p)));
       sink_config_write(p, base + 1, sink_cfg(7'h7F, (p % 3 == 1) ? 7'b1000010 : 7'h00, 7'h00, 7'h00, 2'd0, 32'(p)));
-      sink_config_write(p, base + 2, sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'(p)));
+      sink_config_write(p, base + 2, sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, (p == 6) ? 2'd1 : 2'd0, 32'(p)));
       for (int level = 0; level < LEVELS; level++)
         sink_config_write(p, base + 3 + level, sink_cfg(7'h7F, 7'h00, 7'(1 << level), 7'(1 << level), 2'd0, 32'(p)));
     end
@@ -1254,7 +1255,7 @@ module redshank_ohp_tb;
       txd[p].pattern = '{tx_streams[p]};
       scfg[p] = sink_cfg(7'h7F, (p == 0) ? 7'b0001000 : (p == 3) ? 7'b0100000 : 7'h00,
                          (p == 2) ? 7'b0000100 : 7'h00, (p % 2 == 1) ? 7'h7F : 7'h00,
-                         (p >= 2) ? 2'd1 : 2'd0, 32'h1000_0000 * p + 32'h0123_4567);
+                         (p == 2) ? 2'd3 : (p == 3) ? 2'd2 : 2'd0, 32'h1000_0000 * p + 32'h0123_4567);
       sink_config_write(p, chan[p], scfg[p]);
       source_config_write(p, chan[p], source_cfg(7'h7F, 21'(rng.next()), 6'(p)));
     end
@@ -1267,7 +1268,7 @@ module redshank_ohp_tb;
 
     // Configuration writes while the channel runs back to back, acknowledged
     // 220, 120 or 20 ns before a frame start: termination on port 1, forced
-    // AIS off on port 3 and tim on port 0 before the second frame, forced AIS
+    // OCI off on port 3 and tim on port 0 before the second frame, forced LCK
     // off on port 2 before the third.
     order = '{1, 3, 0, 2};
     foreach (order[i]) begin
@@ -1863,6 +1864,7 @@ module redshank_ohp_tb;
     bit without_effect;
     logic [31:0] status;
     int busy [3];
+    logic [15:0] holes [9];
 
     default_traffic();
     for (int p = 0; p < 8; p++) begin
@@ -1873,6 +1875,7 @@ module redshank_ohp_tb;
       txd[p].pattern = '{tx_streams[p], tx_filler[p]};
     end
     busy = '{0, 3, 7};
+    holes = '{16'h0003, 16'h0007, 16'h0018, 16'h0031, 16'h0048, 16'h0058, 16'h00FF, 16'h0100, 16'h7FFF};
     foreach (busy[i]) begin
       sink_config_write(busy[i], chan[busy[i]], sink_cfg(7'h7F, 7'h00, 7'(1 << (busy[i] % 7)), 7'h00, 2'd0,
                                                          32'hA000_0000 + busy[i]));
@@ -1896,6 +1899,12 @@ module redshank_ohp_tb;
     reg_write(16'h0000, 32'hFFFF_FFFF);
     reg_expect(16'h0000, ID_VALUE, "ID after a write");
     reg_expect(16'h0001, 32'h00FF_FF00, "STATUS");
+    for (int k = 0; k < 8; k++) reg_expect(16'h0040 + 16'(k), 32'h0, "PM_SNAP before any PM_CMD");
+    foreach (holes[i]) begin
+      reg_write(holes[i], 32'hFFFF_FFFF);
+      reg_expect(holes[i], 32'h0, $sformatf("unlisted address %04h after a write", holes[i]));
+    end
+    reg_expect(16'h0001, 32'h00FF_FF00, "STATUS after writes to unlisted addresses");
     reg_expect(16'h0002, 32'd0, "EPOCH");
     for (int n = 1; n <= 5; n++) begin
       tick();
@@ -2001,12 +2010,14 @@ module redshank_ohp_tb;
     group("alarms");
 
     // Short reset sweeps on two more ports: a read cut by the reset, then
-    // a read in the first reg_clk cycle after it.
+    // a read in the first reg_clk cycle after it. The later offsets reach
+    // the cycles after the answer, in which the top checks that the domain
+    // stays ready.
     sink_config_write(1, 66, {32'h0, 32'h5A3C_0F96, 32'h5A3C_0F96, 32'h6666_0042});
     sink_config_write(1, 67, {32'h0, 32'h5A3C_0F96, 32'h5A3C_0F96, 32'h6767_0043});
     source_config_write(7, 66, source_cfg(7'h42, 21'h06_6066, 6'h06));
     source_config_write(7, 67, source_cfg(7'h43, 21'h06_7067, 6'h07));
-    for (int k = 2; k < 16; k += 7) begin
+    for (int k = 2; k < 51; k += 7) begin
       for (int side = 0; side < 2; side++) begin
         int port;
         port = side == 0 ? 1 : 7;
