@@ -79,10 +79,12 @@
       "+test=context_loop",
       "+test=source_write",
       "+test=backward_collision",
+      "+test=backward_sweep",
       "+test=pm_burst",
       "+test=pm_second",
       "+test=pm_epoch",
-      "+test=port_zero"
+      "+test=port_zero",
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/interface.rst",

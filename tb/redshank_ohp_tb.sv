@@ -380,6 +380,31 @@ module redshank_ohp_tb;
                      value[63:0], words.size() > 0 ? words[words.size() - 1] : 64'h0, words.size()));
   endtask
 
+  // Lane 0 of a backward-table word, judged later so that the next access
+  // can go out at once
+  task automatic check_bwd_lane0(input int port, input int chan);
+    logic [31:0] data;
+    realtime lo;
+    realtime hi;
+    mgmt_access(0, port_addr(port, 16'h600 + 4 * chan), 32'h0, data);
+    lo = acc_req;
+    hi = acc_ack;
+    fork
+      begin
+        logic [63:0] words [$];
+        bit found;
+        #30;
+        bwd[port].candidates(chan, lo - bwd_read_before_ns, hi + bwd_read_after_ns, words);
+        found = 0;
+        foreach (words[i]) if (words[i][31:0] === data) found = 1;
+        checks++;
+        if (!found)
+          fail($sformatf("port %0d backward word of chan %0d: lane 0 read %08h, expected %08h (%0d candidates)", port,
+                         chan, data, words.size() > 0 ? words[words.size() - 1][31:0] : 32'h0, words.size()));
+      end
+    join_none
+  endtask
+
   // PM_CMD and the snapshot lanes in the mask
   task automatic pm_read(input int port, input int chan, input logic [7:0] lanes);
     logic [255:0] snapshot;
@@ -1475,6 +1500,177 @@ module redshank_ohp_tb;
     group("PM counts");
   endtask
 
+  // Test: backward-table reads swept across the ingress writes. Every port
+  // carries one channel back to back in both directions. On ports 2 to 7 tx
+  // runs 2000 ppm slow, so each frame's write lands 2.096 ns later in the
+  // egress slot than the last: about 0.1 ns past the next of the three
+  // datapath reads. Ports 0 and 1 keep their clocks 44 and 64 ps apart, and
+  // their writes meet the same reads in every second frame: the first and
+  // third on port 0 (its ingress starts one word later for this), the second
+  // on port 1. Ports 0 to 3 send the written channel on egress, so their
+  // datapath reads meet the writes, and register reads of an unwritten word
+  // go out around the same slots. Ports 4 to 7 send another channel, and
+  // register reads of the written word are aimed at their writes, so a
+  // register read that meets a write has only its own three reads to choose
+  // from.
+
+  task automatic test_backward_sweep();
+    ohp_channel_stream rx_streams [8];
+    ohp_channel_stream tx_streams [8];
+    ohp_oh_policy policy;
+    int chan [8];
+    realtime enable_time;
+    realtime next_row2;
+    int target_port;
+    int reads;
+
+    default_traffic();
+    for (int p = 0; p < 8; p++) begin
+      chan[p] = 40 + p;
+      policy = random_policy(300, 300, 500, 700);
+      policy.multi_bit = 1;
+      rx_streams[p] = stream(chan[p], (956 * 2 - 40 - 5 * p - 239 * (p % 4) - 120 * (p / 4) + (p == 0)) % 956, policy,
+                             0);
+      rxd[p].pattern = '{rx_streams[p]};
+      sink_config_write(p, chan[p], sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
+      tx_streams[p] = stream((p < 4) ? chan[p] : chan[p] + 20, rng.below(956), null, 0);
+      txd[p].pattern = '{tx_streams[p]};
+      source_config_write(p, tx_streams[p].chan, source_cfg(7'h7F, 21'(rng.next()), 6'(rng.next())));
+    end
+    group("configuration");
+
+    enable_time = $realtime;
+    for (int p = 0; p < 8; p++) begin
+      rx_streams[p].enabled = 1;
+      tx_streams[p].enabled = 1;
+    end
+
+    // Register reads of every port in turn, whose row 2 words lie an eighth
+    // of a frame apart. A request 12 to 14 ns before the row 2 word puts the
+    // access's three reads around the write, within the 8 ns by which the
+    // egress slot grid moves them.
+    reads = 0;
+    while ($realtime < enable_time + 12000.0) begin
+      target_port = (reads % 2) * 4 + (reads / 2) % 4;
+      next_row2 = rx_streams[target_port].row2_time;
+      if (next_row2 == 0.0) begin
+        #20;
+      end else begin
+        while (next_row2 < $realtime + 24.0) next_row2 += 956.0 * (rx_high[target_port] + rx_low[target_port]);
+        wait_until(next_row2 - 14.0 + 1.0 * (reads % 3));
+        check_bwd_lane0(target_port, (target_port < 4) ? chan[target_port] + 20 : chan[target_port]);
+        reads++;
+      end
+    end
+    #100;
+    for (int p = 0; p < 8; p++) begin
+      rx_streams[p].enabled = 0;
+      tx_streams[p].enabled = 0;
+    end
+    group("swept reads");
+  endtask
+
+  // Test: capture in test_mode. Every reset pin is held low and the
+  // functional clocks stop, and the design must still run on scan_clk: cells
+  // above channel 79 pass through both directions of every port unchanged,
+  // and the register port answers with every domain ready. The run ends here,
+  // because the state that test_mode leaves is not modelled.
+
+  task automatic test_scan_capture();
+    ohp_word_t in_words [2][8][$];
+    ohp_word_t out_words [2][8][$];
+    ohp_word_t word;
+    int lag;
+    int waited;
+    logic [31:0] data;
+
+    default_traffic();
+    #200;
+    group("func mode");
+
+    running = 0;
+    mgmt_checking = 0;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      rx_rst_n[p] = 1'b0;
+      tx_rst_n[p] = 1'b0;
+    end
+    reg_rst_n = 1'b0;
+    clock_ports(8'h00, 8'h00);
+
+    // one word a scan_clk cycle into every input, cells of one channel each
+    for (int n = 0; n < 64; n++) begin
+      @(negedge scan_clk);
+      for (int d = 0; d < 2; d++) begin
+        for (int p = 0; p < 8; p++) begin
+          word.valid = 1'b1;
+          word.soc = (n % 8 == 0);
+          word.chan = 7'(100 + 10 * d + p);
+          word.row = 2'd3;
+          word.wpos = 8'(100 + n % 8);
+          word.data = rng.word128();
+          in_words[d][p].push_back(word);
+          if (d == 0) igi_bits[p] = word;
+          else egi_bits[p] = word;
+        end
+      end
+      @(posedge scan_clk);
+      #0.1;
+      for (int p = 0; p < 8; p++) begin
+        out_words[0][p].push_back(ohp_word_t'(igo_bits[p]));
+        out_words[1][p].push_back(ohp_word_t'(ego_bits[p]));
+      end
+    end
+
+    // the outputs repeat the inputs at one fixed lag of at most 10 cycles
+    for (int d = 0; d < 2; d++) begin
+      for (int p = 0; p < 8; p++) begin
+        lag = -1;
+        for (int l = 1; l <= 10; l++)
+          if (out_words[d][p][40] === in_words[d][p][40 - l]) lag = l;
+        checks++;
+        if (lag < 0) begin
+          fail($sformatf("port %0d %s: output in test_mode is no input of the 10 cycles before", p,
+                         d ? "egress" : "ingress"));
+          continue;
+        end
+        for (int n = 16; n < 64; n++) begin
+          checks++;
+          if (out_words[d][p][n] !== in_words[d][p][n - lag]) begin
+            fail($sformatf("port %0d %s: output %0d in test_mode differs from input %0d", p,
+                           d ? "egress" : "ingress", n, n - lag));
+            break;
+          end
+        end
+      end
+    end
+    group("streams in test_mode");
+
+    // register port on scan_clk: ID, then STATUS with every domain ready
+    for (int k = 0; k < 2; k++) begin
+      @(negedge scan_clk);
+      mgmt_req = 1'b1;
+      mgmt_wr = 1'b0;
+      mgmt_addr = 16'(k);
+      waited = 0;
+      do begin
+        @(posedge scan_clk);
+        #0.1;
+        waited++;
+      end while (mgmt_ack !== 1'b1 && waited < 50);
+      data = mgmt_rdata;
+      @(negedge scan_clk);
+      mgmt_req = 1'b0;
+      checks++;
+      if (waited >= 50) fail($sformatf("register %04h not answered in test_mode", k));
+      else if (data !== ((k == 0) ? ID_VALUE : 32'h00FF_FF00))
+        fail($sformatf("register %04h in test_mode read %08h", k, data));
+      repeat (2) @(posedge scan_clk);
+    end
+    group("registers in test_mode");
+  endtask
+
   // Test: PM event burst of 80 aligned channels on ports 0 and 1
 
   task automatic test_pm_burst();
@@ -2359,6 +2555,7 @@ module redshank_ohp_tb;
       tx_low[p] = rx_low[p];
       // about 700 ppm slower, rounded to the ps
       if (name == "backward_collision") tx_low[p] = tx_low[p] + 0.001;
+      if (name == "backward_sweep" && p >= 2) tx_low[p] = tx_low[p] + 0.002;
     end
 
     clocks_go = 0;
@@ -2433,10 +2630,12 @@ module redshank_ohp_tb;
       end
       "source_write": test_source_write();
       "backward_collision": test_backward_collision();
+      "backward_sweep": test_backward_sweep();
       "pm_burst": test_pm_burst();
       "pm_second": test_pm_second();
       "pm_epoch": test_pm_epoch();
       "port_zero": test_port_zero();
+      "scan_capture": test_scan_capture();
       default: fail($sformatf("unknown test %s", name));
     endcase
 
