@@ -53,12 +53,10 @@
       "+test=context_loop",
       "+test=source_write",
       "+test=backward_collision",
-      "+test=backward_sweep",
       "+test=pm_burst",
       "+test=pm_second",
       "+test=pm_epoch",
-      "+test=port_zero",
-      "+test=scan_capture"
+      "+test=port_zero"
     ]
   },
   "spec": "doc/interface.rst",

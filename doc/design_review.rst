@@ -46,7 +46,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - The table is read-only at the register port. Register reads use the
        three-read scheme and latch the whole word on the first 32-bit read.
-     - ``+test=backward_collision`` and ``+test=backward_sweep`` (pass)
+     - ``+test=backward_collision`` with its sweep of the read offsets (passes)
    * - DR-4 Backward-table word not ready when egress needs it
      - With reads two cycles apart after an address at cycle 1, a third read
        arrived at 8 or 9, after the level engines that were to use it at 5 to
@@ -54,7 +54,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - Three reads at fixed cycles 2, 4 and 6 of every slot, with BEI and BDI
        inserted at the rewrite stage. Latency stays 9.
-     - ``+test=backward_collision`` and ``+test=backward_sweep`` (pass)
+     - ``+test=backward_collision`` with its sweep of the read offsets (passes)
    * - DR-5 Memory column and top band did not fit the core height
      - The 139.2 um column in a 145 um core with a 12 um band left partitions
        at most 133 um tall. Sink-context pins then had no partition pin at

@@ -1504,15 +1504,14 @@ module redshank_ohp_tb;
   // carries one channel back to back in both directions. On ports 2 to 7 tx
   // runs 2000 ppm slow, so each frame's write lands 2.096 ns later in the
   // egress slot than the last: about 0.1 ns past the next of the three
-  // datapath reads. Ports 0 and 1 keep their clocks 44 and 64 ps apart, and
-  // their writes meet the same reads in every second frame: the first and
-  // third on port 0 (its ingress starts one word later for this), the second
-  // on port 1. Ports 0 to 3 send the written channel on egress, so their
-  // datapath reads meet the writes, and register reads of an unwritten word
-  // go out around the same slots. Ports 4 to 7 send another channel, and
-  // register reads of the written word are aimed at their writes, so a
-  // register read that meets a write has only its own three reads to choose
-  // from.
+  // datapath reads. On port 0 the writes meet the first and the third read
+  // in turn, and on port 1 the second read in every second frame (its
+  // stream starts a word further back in the frame for this). Ports 0 to 3
+  // send the written channel on egress, so their datapath reads meet the
+  // writes, and register reads of an unwritten word go out around the same
+  // slots. Ports 4 to 7 send another channel, and register reads of the
+  // written word are aimed at their writes, so a register read that meets a
+  // write has only its own three reads to choose from.
 
   task automatic test_backward_sweep();
     ohp_channel_stream rx_streams [8];
@@ -1524,12 +1523,21 @@ module redshank_ohp_tb;
     int target_port;
     int reads;
 
+    // Every clock stops and starts again together, so rx and tx edges meet
+    // on ports 0 and 1, whose tx runs at the rx rate from here.
     default_traffic();
+    clock_ports(8'h00, 8'h00);
+    #20;
+    for (int p = 0; p < 8; p++) begin
+      tx_low[p] = rx_low[p] + ((p < 2) ? 0.0 : 0.002);
+      txc[p].period = tx_high[p] + tx_low[p];
+    end
+    clock_ports(8'hFF, 8'hFF);
     for (int p = 0; p < 8; p++) begin
       chan[p] = 40 + p;
       policy = random_policy(300, 300, 500, 700);
       policy.multi_bit = 1;
-      rx_streams[p] = stream(chan[p], (956 * 2 - 40 - 5 * p - 239 * (p % 4) - 120 * (p / 4) + (p == 0)) % 956, policy,
+      rx_streams[p] = stream(chan[p], (956 * 2 - 40 - 5 * p - 239 * (p % 4) - 120 * (p / 4) - (p == 1)) % 956, policy,
                              0);
       rxd[p].pattern = '{rx_streams[p]};
       sink_config_write(p, chan[p], sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
@@ -2555,7 +2563,6 @@ module redshank_ohp_tb;
       tx_low[p] = rx_low[p];
       // about 700 ppm slower, rounded to the ps
       if (name == "backward_collision") tx_low[p] = tx_low[p] + 0.001;
-      if (name == "backward_sweep" && p >= 2) tx_low[p] = tx_low[p] + 0.002;
     end
 
     clocks_go = 0;
@@ -2629,13 +2636,19 @@ module redshank_ohp_tb;
         test_every_port();
       end
       "source_write": test_source_write();
-      "backward_collision": test_backward_collision();
-      "backward_sweep": test_backward_sweep();
+      // the sweep shares the collision test's run, and the capture in
+      // test_mode ends the run of port 0's cases
+      "backward_collision": begin
+        test_backward_collision();
+        test_backward_sweep();
+      end
       "pm_burst": test_pm_burst();
       "pm_second": test_pm_second();
       "pm_epoch": test_pm_epoch();
-      "port_zero": test_port_zero();
-      "scan_capture": test_scan_capture();
+      "port_zero": begin
+        test_port_zero();
+        test_scan_capture();
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
 
