@@ -49,12 +49,12 @@ r16,2026-12-20,ohp_port,signoff,0.022,,0.006,,0,3782.1,20584,619268e,timing+layo
 r16,2026-12-20,ohp_port,signoff_power,,,,,,3782.1,20584,619268e,power+ir after the rename: both pass; 10.8 mW; IR 0.43%; workload passes on the final netlist
 r19,2026-12-20,redshank_ohp,global_route,0.131,0.000,-0.003,93,,5510.4,49573,619268e,memory abstracts pulled back 0.2 um at the pin edge; 36 delay cells on the trunk; hold cells 17.2%
 r19,2026-12-20,redshank_ohp,detail_route,0.098,0.000,0.005,0,2213,5699.4,51967,619268e,after fill and final; hold cells 20.0%; reg_clk skew 102 ps and insertion 671 ps; scan_out_32/33 slew over limit
-r19,2026-12-20,redshank_ohp,signoff,-0.203,,-0.217,,,5699.4,51967,619268e,timing+layout stopped at the hard stop: placement grid power ir macros parasitics corners pass; routing fails: 1783 M4 and 430 V4 shorts to memory supply (pulled-back abstracts, taken out again); electrical fails on scan_out_32/33; slack fails on framer and fabric ports
+r19,2026-12-20,redshank_ohp,signoff,-0.203,,-0.217,,,5699.4,51967,619268e,"timing+layout stopped at the hard stop: placement grid power ir macros parasitics corners pass; routing fails: 1783 M4 and 430 V4 shorts to memory supply (pulled-back abstracts, taken out again); electrical fails on scan_out_32/33; slack fails on framer and fabric ports"
 r16,2026-12-20,ohp_port,signoff_decks,,,,,0,3782.1,20584,e7a637e,drc and lvs on final.gds of the 48.096 um outline: both pass; 18979 markers in 11 rules that stock blocks break (36 of 75 windows)
 r20,2026-12-20,redshank_ohp,global_route,0.142,0.000,0.015,172,,5236.9,46469,e4d42cc,kit's memory abstracts; M5 straps 1.64 um from pin edges; hold cells 17.7%
 r20,2026-12-20,redshank_ohp,detail_route,,,,,1235,5236.9,46469,e4d42cc,stopped after 13 rounds; M4 at the backward tables' pin edges
 r21,2026-12-20,ohp_port,detail_route,0.012,0.000,0.005,0,0,3800.4,20926,e4d42cc,memory column spaced 0.096 um; hold cells 6.6%; skew 17 ps; insertion 217 ps
-r21,2026-12-20,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,e4d42cc,whole run: 25 pass; structure (unread state bits, listed since) and record fail
+r21,2026-12-20,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,e4d42cc,"whole run: 25 pass; structure (unread state bits, listed since) and record fail"
 r21,2026-12-20,redshank_ohp,detail_route,0.015,0.000,0.005,0,8,5572.7,51223,e4d42cc,old partition; V4 blocked at the backward tables; 8 markers at abutted macros; hold cells 22.5%
 r22,2026-12-20,redshank_ohp,detail_route,0.184,0.000,0.009,0,0,5261.6,44230,8ffa44a,partition of r21; trunk on partition clock pins at FF; hold repaired on extracted wires with buffers; hold cells 13.3%
 r22,2026-12-20,redshank_ohp,signoff,-0.118,,-0.204,,0,5261.6,44230,8ffa44a,timing+layout+logic+lvs: port slack from the clock pin (no register of the top on port clocks)
@@ -78,5 +78,11 @@ r38,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.003,0,0,4759.3,38773,b326
 r39,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.008,0,0,4829.3,39709,7d66cdc,r38 with the repair's hold margin at 8 ps: hold cells 5.2%; reg_clk insertion 580.9 ps; flat timing met in all four runs; flat scan_clk skew 94.5 ps at SS; layout figures all met
 r40,2026-12-21,redshank_ohp,detail_route,0.187,0.000,0.008,0,0,4816.2,39523,c3b8352,r39 with the scan_clk buffers that the trunk's delay cells leave without a load removed (11) and their input nets routed again: no loadless buffer left; hold cells 4.9%
 r40,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,ff7a234,layout of r21 rebuilt by make; whole run with --record on the bench that checks the slot schedules: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20
-r40,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,c3b8352,whole run with --record: SIGNOFF OPEN (28 passed; open: slack, the four tool rows only); mutants 29/30 and 20/20; shift hold at FF +2.0 ps; IR 1.27/1.34%
+r40,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,c3b8352,"whole run with --record: SIGNOFF OPEN (28 passed; open: slack, the four tool rows only); mutants 29/30 and 20/20; shift hold at FF +2.0 ps; IR 1.27/1.34%"
 r40,2026-12-21,both,release,,,,,,,,257563b,make signoff in a fresh clone: 83 min; both levels rebuilt figure for figure; ohp_port SIGNOFF PASS; redshank_ohp SIGNOFF OPEN (tool rows only); every own check passes
+r41,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,c90ae65,layout of r21; bench forcing OCI and LCK and reading unlisted registers: SIGNOFF PASS (26 checks); coverage 99.43/99.29%
+r41,2026-12-21,ohp_port,mutant probe,,,,,,,,c90ae65,sign-off's mutant check with --seed 2: 27/30 and 18/20 caught; survivors 4 8 14 103 106
+r41,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,bc5c336,bench with the backward-table sweep and test_mode capture as runs of their own: SIGNOFF FAIL on the design check (14 bench runs; at most 12)
+r41,2026-12-21,redshank_ohp,mutant probe,,,,,,,,bc5c336,sign-off's mutant check with --seed 2: 23/30 (below 85%) and 16/20 caught; 11 survivors with no test yet
+r41,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,e421ae0,sweep and capture folded into existing runs: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20; coverage 99.43/99.29%
+r41,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,e421ae0,layout of r40: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 and 20/20; coverage 99.48/99.45%; shift hold at FF +2.0 ps

@@ -23,8 +23,9 @@ routed port partition of run r21 is in
 Both levels are routed to GDS with no router violation, and hold is met in
 both modes at both corners within the hold-cell budgets. The port partition
 `ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
-`make` and signed off again as r40 with the current testbench). The top is
-**not signed off**: its sign-off run ends OPEN (r40), and every open item
+`make` in r40 and signed off again as r41 with the current testbench). The
+top is **not signed off**: its sign-off run ends OPEN (r40, and r41 with the
+current testbench), and every open item
 stands, with its figure, in [signoff/pending](signoff/pending). The main
 ones:
 
@@ -42,11 +43,11 @@ Every own check of both levels passes on r21 and r40 (`make own-checks`).
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r40 sign-off | ff7a234 |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r40 sign-off | ff7a234 |
-| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r40 sign-off | ff7a234 |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r41 sign-off | e421ae0 |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r41 sign-off | e421ae0 |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r41 sign-off | e421ae0 |
 | Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +5 ps | r40 flat timing | c3b8352 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 sign-off | c3b8352 |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 and r41 sign-off | e421ae0 |
 | Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 42.1 ps; `reg_clk` 47.0 ps; `scan_clk` in shift, flat, 93.2 ps | r21, r40 | c3b8352 |
 | Insertion delay | 600 ps | partition 216.6 ps; port clocks flat 344.4 ps; `reg_clk` 580.9 ps; `scan_clk` flat 581.3 ps | r21, r40 | c3b8352 |
 | Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
@@ -55,9 +56,9 @@ Every own check of both levels passes on r21 and r40 (`make own-checks`).
 | Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
 | Plain channels | 12 um | 5.04 um | r40 | c3b8352 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r40 | c3b8352 |
-| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r40 sign-off | ff7a234 |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 sign-off | c3b8352 |
-| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r40 sign-off | c3b8352 |
+| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r41 sign-off | e421ae0 |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r41 sign-off | e421ae0 |
+| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r41 sign-off | e421ae0 |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
 | Cells, top's own logic | about 16,000 | 22,442 synthesised, 39,523 routed | r40 sign-off | c3b8352 |
 
@@ -69,9 +70,11 @@ QN-only flops bring. The die is therefore 782 x 160 um (4.9:1) rather than
 the planned 165 x 1,000 um. The SRAM views are typical-only, so every figure
 that rests on their timing is an estimate.
 
-The testbench reaches 99.3% of the RTL's lines and 98.6% of its branches on
-the partition, and catches 30 of 30 and 19 of 20 drawn mutants there and 29
-of 30 and 20 of 20 at the top (r40 sign-off). Coverage is part of CI.
+The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
+the partition (99.5% and 99.5% at the top), and catches 30 of 30 and 19 of
+20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
+(r41 sign-off). Coverage is part of CI. Another draw of mutants does much
+worse at the top (below).
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -79,13 +82,26 @@ commit.
 
 ### Known weaknesses
 
-- Two mutants survive (r40), neither visible in RTL simulation: `reg_xing`
-  raised inverted (it only reorders two synchronisers that resolve
-  together), and the `rx_idle` term of `reg_access` (the top toggles its
-  request only after the acknowledge, so the decode cycle never sees it
-  change). The two that survived as idle memory reads (`bwt_ren` stuck at 1,
-  `skc_ce` set in free offsets) are now caught by the memory models' check of
-  the slot schedule.
+- Two mutants of sign-off's draw survive (r41), neither visible in RTL
+  simulation: `reg_xing` raised inverted (it only reorders two
+  synchronisers that resolve together), and the `rx_idle` term of
+  `reg_access` (the top toggles its request only after the acknowledge, so
+  the decode cycle never sees it change).
+- A second draw of mutants (`--seed 2`, r41) shows that the top's score
+  rests on the draw: there it caught 23 of 30, below the 85% bar, and 16 of
+  20. Most survivors sit in one port's copy of a unit whose function the
+  bench checks on other ports only, or in the state of one channel or one PM
+  slice, and none has a test yet. On the partition the same draw left five;
+  two now have tests (the register path's choice among the backward table's
+  reads, and capture in `test_mode`), two are equivalent under the stream
+  rules, and one (the datapath's second-read gate of the backward table)
+  shows only when a register read of the table and a datapath read that
+  meets a write share a slot, which no test reaches. The survivors and the
+  reasons are in [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
+- The bench leaves three places of the RTL unreached (r41): the unused
+  encodings of `eg_source`'s access state, and the saturation of the 16-bit
+  lost-record count of `pm_queue` and of the 17-bit PM counts of
+  `pm_slice`, which the unit benches reach instead.
 - The top-level bench saturates only the 8-bit short counts (at 254, 255
   and over 255 events). The 17-bit PM counts and the 16-bit counters of the
   partition and of `PM_CUT` take 0.5 to 1 ms of traffic to fill and the
@@ -105,7 +121,7 @@ commit.
   annotation figure: each is one output of a full adder whose other output
   is used (96 in each partition, 4 at the top, r40). No cell of either level
   is without a load.
-- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40, at
+- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40 and r41, at
   `u_pm_slice3` from a partition's PM record), where the router's own
   extracted timing read 8 ps.
 - The top's repair on extracted wires asks outputs to hold longer in shift
