@@ -8,7 +8,7 @@ interface specification, and signed off both levels again on them.
 Coverage gaps
 -------------
 
-The r40 coverage report left five places of the partition and ten of the
+The r40 coverage report left five lines of the partition and ten of the
 top unreached. Three of them were tests that nobody had written:
 
 .. list-table::
@@ -179,8 +179,9 @@ r40; this is also a further try of them with version 1.6d.
      - not run
      - 23 of 30, 16 of 20 (bench of bc5c336)
 
-``make ci`` in a fresh clone of e421ae0 with an empty HOME passed all 15
-checks in 32 minutes, run beside the top's sign-off run.
+``make ci`` in a fresh clone with an empty HOME passed all 15 checks: in 32
+minutes at e421ae0, run beside the top's sign-off run, and in 17 minutes
+alone at 360b0c0.
 
 What was not run
 ----------------

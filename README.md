@@ -93,8 +93,10 @@ commit.
   bench checks on other ports only, or in the state of one channel or one PM
   slice, and none has a test yet. On the partition the same draw left five;
   two now have tests (the register path's choice among the backward table's
-  reads, and capture in `test_mode`), two are equivalent under the stream
-  rules, and one (the datapath's second-read gate of the backward table)
+  reads, and capture in `test_mode`), two are equivalent (a clock gate held
+  open in front of registers that the memory takes only with their write
+  enable, and the channel of a cell taken from its last word instead of its
+  first), and one (the datapath's second-read gate of the backward table)
   shows only when a register read of the table and a datapath read that
   meets a write share a slot, which no test reaches. The survivors and the
   reasons are in [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
@@ -157,7 +159,7 @@ check, `signoff run --early` on both levels, the floorplan and scan check,
 and the project's own short checks (scan shift, reset, counter saturation,
 backward-table capture), each beside a bad input that must fail. The two
 sign-off runs and the partition's flow run side by side, and the rest one at
-a time. It took 15 minutes on this machine at the last landing (a fresh
+a time. It took 17 minutes on this machine at the last landing (a fresh
 clone with an empty HOME), most of it in the top's mutant check, against the
 20 minutes we aim at.
 
