@@ -84,6 +84,11 @@ module redshank_ohp_tb;
   logic [63:0] alternative_source [128];
   realtime reg_edge_time;
   int sweep_port = 3;
+  localparam int SOC_RESET_LEAD = 5;
+  logic [7:0] rx_soc_request = '0;
+  logic [7:0] tx_soc_request = '0;
+  int rx_soc_count [8] = '{default: 0};
+  int tx_soc_count [8] = '{default: 0};
 
   // Clocks, with a phase of their own each
 
@@ -145,6 +150,37 @@ module redshank_ohp_tb;
       if (running) begin
         txc[p].clock_edge(ohp_word_t'(egi_bits[p]), ohp_word_t'(ego_bits[p]), $realtime);
         egi_bits[p] <= txd[p].next($realtime + tx_high[p] + tx_low[p]);
+      end
+    end
+
+    // On request, a reset raised so that, after the two synchroniser stages,
+    // it reaches the output register on the edge that would load a start of
+    // cell, which must not leave
+    always @(negedge rx_clk[p]) begin
+      if (rx_soc_request[p]) begin
+        if (rx_soc_count[p] > 0) begin
+          rx_soc_count[p]--;
+          if (rx_soc_count[p] == 0) begin
+            rx_reset_on(p);
+            rx_soc_request[p] = 1'b0;
+          end
+        end else if (igo_bits[p][145] === 1'b1) begin
+          rx_soc_count[p] = SOC_RESET_LEAD;
+        end
+      end
+    end
+
+    always @(negedge tx_clk[p]) begin
+      if (tx_soc_request[p]) begin
+        if (tx_soc_count[p] > 0) begin
+          tx_soc_count[p]--;
+          if (tx_soc_count[p] == 0) begin
+            tx_reset_on(p);
+            tx_soc_request[p] = 1'b0;
+          end
+        end else if (ego_bits[p][145] === 1'b1) begin
+          tx_soc_count[p] = SOC_RESET_LEAD;
+        end
       end
     end
   end
@@ -284,6 +320,13 @@ module redshank_ohp_tb;
     cfg[6:0] = insert;
     cfg[27:7] = stat;
     cfg[63:58] = top;
+    return cfg;
+  endfunction
+
+  // reserved configuration bits inverted on odd channels, so that every
+  // write-data bit of a port carries both values
+  function automatic logic [127:0] varied(logic [127:0] cfg, int chan);
+    if (chan % 2 == 1) cfg[127:30] = ~cfg[127:30];
     return cfg;
   endfunction
 
@@ -993,7 +1036,8 @@ module redshank_ohp_tb;
       tx_streams.delete();
       foreach (chans[i]) begin
         rs = stream(chans[i], rng.below(956), random_policy(30, 30, 150, 100), 0);
-        ts = stream(chans[i], rng.below(956), random_policy(30, 30, 150, 100), 0);
+        // every egress frame errored, so that each inserted BIP-8 differs
+        ts = stream(chans[i], rng.below(956), random_policy(30, 30, 150, 1000), 0);
         rx_streams.push_back(rs);
         tx_streams.push_back(ts);
         all_ports.push_back(p);
@@ -1028,7 +1072,7 @@ module redshank_ohp_tb;
       // monitoring and insertion, one set per port
       scfg = sink_cfg(7'h7F, (p % 3 == 1) ? 7'b0100010 : 7'h00, (p == 5) ? 7'b0001000 : 7'h00,
                       (p % 2 == 0) ? 7'h7F : 7'h00, 2'd0, rng.next());
-      tcfg = source_cfg((p % 2 == 0) ? 7'h7F : 7'b1010101, 21'(rng.next()), 6'(rng.next()));
+      tcfg = source_cfg((p % 2 == 0) ? 7'h7F & ~7'(1 << (p % 7)) : 7'b1010101, 21'(rng.next()), 6'(rng.next()));
       foreach (chans[i]) sink_config_write(p, chans[i], scfg);
       foreach (chans[i]) source_config_write(p, chans[i], tcfg);
       port_sink[p] = scfg;
@@ -1093,16 +1137,19 @@ module redshank_ohp_tb;
     ohp_channel_stream tx_c [8];
     ohp_channel_stream actions [$];
     ohp_channel_stream s;
+    ohp_channel_stream idle;
     int base;
-    int order [13];
+    int order [14];
     logic [63:0] tcfg [8];
     realtime enable_time;
 
     // channels 60 to 69 on every port, unused by the other runs
     base = 60;
+    idle = null;
     default_traffic();
-    // slot pattern: A is 0, B 1, C 2, and the action channel of level L is L + 3
-    order = '{0, 0, 1, 3, 4, 5, 0, 0, 2, 6, 7, 8, 9};
+    // slot pattern: A is 0, B 1, C 2, the action channel of level L is L + 3,
+    // and -1 an idle slot
+    order = '{0, 0, 1, 3, 4, 5, 0, 0, 2, 6, 7, 8, 9, -1};
     for (int p = 0; p < 8; p++) begin
       // A back to back with row 2 early. B (row 1) and C (row 2) follow A,
       // with their overhead on word 1 or 2 of the cell, once A's level
@@ -1110,13 +1157,15 @@ module redshank_ohp_tb;
       rx_a[p] = stream(base, 478 - 48 - (2 * p + 9) % 16, random_policy(30, 30, 150, 100), 0);
       rx_b[p] = stream(base + 1, 189 + p % 2, random_policy(200, 200, 300, 200), 0);
       rx_c[p] = stream(base + 2, 429 - p % 2, random_policy(200, 200, 300, 200), 0);
-      tx_a[p] = stream(base, rng.below(956), null, 0);
-      tx_c[p] = stream(base + 2, rng.below(956), null, 0);
+      // errored BIP-8 on egress input, so that an inserted BIP-8 differs
+      tx_a[p] = stream(base, rng.below(956), random_policy(0, 0, 0, 500), 0);
+      tx_c[p] = stream(base + 2, rng.below(956), random_policy(0, 0, 0, 500), 0);
       rxd[p].pattern.delete();
       foreach (order[k]) begin
         if (order[k] == 0) rxd[p].pattern.push_back(rx_a[p]);
         else if (order[k] == 1) rxd[p].pattern.push_back(rx_b[p]);
         else if (order[k] == 2) rxd[p].pattern.push_back(rx_c[p]);
+        else if (order[k] < 0) rxd[p].pattern.push_back(idle);
         else begin
           // one channel for each level, whose frame start comes in its second cell
           s = stream(base + order[k], 948 - (order[k] + p) % 8, null, 0);
@@ -1124,7 +1173,7 @@ module redshank_ohp_tb;
           rxd[p].pattern.push_back(s);
         end
       end
-      txd[p].pattern = '{tx_a[p], tx_a[p], tx_a[p], tx_c[p]};
+      txd[p].pattern = '{tx_a[p], tx_a[p], tx_a[p], tx_c[p], idle};
     end
 
     // Sink configuration one port at a time, with only that port clocked.
@@ -1132,8 +1181,10 @@ module redshank_ohp_tb;
     // its payload forced to AIS.
     for (int p = 0; p < 8; p++) begin
       clock_ports(8'(1 << p), 8'h00);
-      sink_config_write(p, base, sink_cfg(7'h7F, (p % 3 == 0) ? 7'b0100100 : 7'h00, 7'h00, 7'h7F, 2'd0, 32'(p)));
-      sink_config_write(p, base + 1, sink_cfg(7'h7F, (p % 3 == 1) ? 7'b1000010 : 7'h00, 7'h00, 7'h00, 2'd0, 32'(p)));
+      sink_config_write(p, base, varied(sink_cfg(7'h7F, (p % 3 == 0) ? 7'b0100100 : 7'h00, 7'h00, 7'h7F, 2'd0,
+                                                 32'(p)), base));
+      sink_config_write(p, base + 1, varied(sink_cfg(7'h7F, (p % 3 == 1) ? 7'b1000010 : 7'h00, 7'h00, 7'h00, 2'd0,
+                                                     32'(p)), base + 1));
       sink_config_write(p, base + 2, sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, (p == 6) ? 2'd1 : 2'd0, 32'(p)));
       for (int level = 0; level < LEVELS; level++)
         sink_config_write(p, base + 3 + level, sink_cfg(7'h7F, 7'h00, 7'(1 << level), 7'(1 << level), 2'd0, 32'(p)));
@@ -1143,7 +1194,7 @@ module redshank_ohp_tb;
       clock_ports(8'h00, 8'(1 << p));
       tcfg[p] = source_cfg((p % 2 == 0) ? 7'b1110000 : 7'b0001111, 21'(rng.next()), 6'(p));
       source_config_write(p, base, tcfg[p]);
-      source_config_write(p, base + 2, source_cfg(7'h7F, 21'(rng.next()), 6'(p + 8)));
+      source_config_write(p, base + 2, source_cfg(7'h7F, 21'(rng.next()), ~6'(p)));
     end
     clock_ports(8'hFF, 8'hFF);
     group("configuration");
@@ -1175,15 +1226,25 @@ module redshank_ohp_tb;
     end
     foreach (actions[i]) actions[i].enabled = 0;
     #40;
+
+    // Writes to register offsets whose low bits name the memory word of A
+    // must leave the memories alone.
+    for (int p = 0; p < 8; p++) begin
+      reg_write(port_addr(p, 16'h800 + 4 * 2 * base), rng.next());
+      reg_write(port_addr(p, 16'hC00 + 4 * base), rng.next());
+    end
     for (int p = 0; p < 8; p++) begin
       check_source_word(p, base);
+      check_source_word(p, base + 2);
       alarm_check(p);
     end
     group("egress state and alarms");
 
-    // state words of B and C, each port clocked alone
+    // configuration of A and B, state words of B and C, each port clocked alone
     for (int p = 0; p < 8; p++) begin
       clock_ports(8'(1 << p), 8'h00);
+      check_sink_config(p, base);
+      check_sink_config(p, base + 1);
       check_sink_state(p, base + 1);
       check_sink_state(p, base + 2);
     end
@@ -1194,8 +1255,8 @@ module redshank_ohp_tb;
     group("ready after resets");
   endtask
 
-  // Both resets of every port at once. STATUS must not show a domain ready
-  // before its clear (rx, 128 cycles) or its settling (tx, 32 cycles) is over.
+  // Both resets of every port. STATUS must not show a domain ready before
+  // its clear (rx, 128 cycles) or its settling (tx, 32 cycles) is over.
   task automatic ready_timing();
     logic [31:0] data;
     realtime start;
@@ -1204,10 +1265,9 @@ module redshank_ohp_tb;
     bit rx_seen [8];
     bit tx_seen [8];
 
-    for (int p = 0; p < 8; p++) begin
-      rx_reset_on(p);
-      tx_reset_on(p);
-    end
+    rx_soc_request = 8'hFF;
+    tx_soc_request = 8'hFF;
+    do #1; while (rx_soc_request != 0 || tx_soc_request != 0);
     #30;
     start = $realtime;
     for (int p = 0; p < 8; p++) begin
@@ -1607,9 +1667,17 @@ module redshank_ohp_tb;
     reg_rst_n = 1'b0;
     clock_ports(8'h00, 8'h00);
 
-    // one word a scan_clk cycle into every input, cells of one channel each
+    // one word a scan_clk cycle into every input, cells of one channel each;
+    // outputs must hold from just after a rising edge to just before the next
     for (int n = 0; n < 64; n++) begin
       @(negedge scan_clk);
+      #0.1;
+      for (int p = 0; p < 8 && n > 0; p++) begin
+        if (igo_bits[p] !== 147'(out_words[0][p][n - 1]) || ego_bits[p] !== 147'(out_words[1][p][n - 1])) begin
+          fail($sformatf("port %0d: output in test_mode changed after the falling edge of scan_clk", p));
+          break;
+        end
+      end
       for (int d = 0; d < 2; d++) begin
         for (int p = 0; p < 8; p++) begin
           word.valid = 1'b1;
@@ -1621,6 +1689,13 @@ module redshank_ohp_tb;
           in_words[d][p].push_back(word);
           if (d == 0) igi_bits[p] = word;
           else egi_bits[p] = word;
+        end
+      end
+      #4.8;
+      for (int p = 0; p < 8 && n > 0; p++) begin
+        if (igo_bits[p] !== 147'(out_words[0][p][n - 1]) || ego_bits[p] !== 147'(out_words[1][p][n - 1])) begin
+          fail($sformatf("port %0d: output in test_mode changed before the rising edge of scan_clk", p));
+          break;
         end
       end
       @(posedge scan_clk);
@@ -1663,12 +1738,17 @@ module redshank_ohp_tb;
       mgmt_addr = 16'(k);
       waited = 0;
       do begin
+        #4.8;
+        checks++;
+        if (mgmt_ack !== 1'b0) fail("mgmt_ack in test_mode rose away from the rising edge of scan_clk");
         @(posedge scan_clk);
         #0.1;
         waited++;
       end while (mgmt_ack !== 1'b1 && waited < 50);
       data = mgmt_rdata;
       @(negedge scan_clk);
+      #0.1;
+      if (mgmt_ack !== 1'b1 || mgmt_rdata !== data) fail("mgmt_ack in test_mode changed at the falling edge of scan_clk");
       mgmt_req = 1'b0;
       checks++;
       if (waited >= 50) fail($sformatf("register %04h not answered in test_mode", k));
@@ -1789,53 +1869,66 @@ module redshank_ohp_tb;
   // Test: PM seconds, with reads early and late after each tick
 
   task automatic test_pm_second();
-    ohp_channel_stream rx_streams [4];
-    int chan [4];
+    ohp_channel_stream rx_streams [8];
+    int chan [8];
     realtime tick_time;
 
-    clock_ports(8'h0F, 8'h00);
+    // The two ports of a bank share a channel ID, so a read of one side that
+    // marks the other side's channel as read shows in the other's counts.
+    clock_ports(8'hFF, 8'h00);
     default_traffic();
-    for (int p = 0; p < 4; p++) begin
-      chan[p] = 7 + 9 * p;
+    for (int p = 0; p < 8; p++) begin
+      chan[p] = 7 + 9 * (p / 2);
       rx_streams[p] = stream(chan[p], 956 - 300 - 37 * p, random_policy(100, 100, 500, 300), 0);
       rxd[p].pattern = '{rx_streams[p]};
       sink_config_write(p, chan[p], sink_cfg(7'h7F, 7'h00, 7'(1 << (p % 7)), 7'h00, 2'd0, 32'h0));
     end
-    for (int p = 0; p < 4; p++) rx_streams[p].enabled = 1;
+    for (int p = 0; p < 8; p++) rx_streams[p].enabled = 1;
     group("configuration");
-    wait_until(1250.0);
 
-    // second 1 ends: ports 0 and 1 read early, 2 and 3 late
+    // second 1 ends once every channel checks BIP-8, in its fourth frame:
+    // even ports read early, odd ports a frame later
+    wait_until(3300.0);
     tick();
     tick_time = $realtime;
     reg_expect(16'h0002, 32'd1, "EPOCH");
-    for (int p = 0; p < 2; p++) pm_read(p, chan[p], 8'hFF);
-    wait_until(tick_time + 800.0);
-    for (int p = 2; p < 4; p++) pm_read(p, chan[p], 8'hFF);
+    for (int p = 0; p < 8; p += 2) pm_read(p, chan[p], 8'hFF);
+    wait_until(tick_time + 1000.0);
+    for (int p = 1; p < 8; p += 2) pm_read(p, chan[p], 8'hFF);
     group("second 1");
 
-    // second 2 ends: port 2 early, 0 and 1 late, port 3 misses it
-    wait_until(tick_time + 1200.0);
+    // second 2 ends: port 2 and the odd ports early, the other even ports
+    // late, and port 3 misses it
+    wait_until(tick_time + 1600.0);
     tick();
     tick_time = $realtime;
-    pm_read(2, chan[2], 8'hFF);
-    wait_until(tick_time + 800.0);
-    for (int p = 0; p < 2; p++) pm_read(p, chan[p], 8'hFF);
+    foreach (chan[p]) if (p == 2 || (p % 2 == 1 && p != 3)) pm_read(p, chan[p], 8'hFF);
+    wait_until(tick_time + 1000.0);
+    foreach (chan[p]) if (p % 2 == 0 && p != 2) pm_read(p, chan[p], 8'hFF);
     group("second 2");
 
     // second 3 ends: port 3 reports the missed second
-    wait_until(tick_time + 1200.0);
+    wait_until(tick_time + 1600.0);
     tick();
     tick_time = $realtime;
     reg_expect(16'h0002, 32'd3, "EPOCH");
     pm_read(3, chan[3], 8'hFF);
-    for (int p = 0; p < 3; p++) pm_read(p, chan[p], 8'hFF);
+    foreach (chan[p]) if (p != 3) pm_read(p, chan[p], 8'hFF);
     group("second 3");
+    wait_until(tick_time + 1000.0);
+    foreach (chan[p]) pm_read(p, chan[p], 8'hFF);
+    group("second read in second 4");
 
-    wait_until(tick_time + 500.0);
-    for (int p = 0; p < 4; p++) pm_read(p, chan[p], 8'hFF);
-    for (int p = 0; p < 4; p++) alarm_check(p);
-    group("final counts");
+    // the epoch wraps to 0, and every channel is read twice in it
+    wait_until(tick_time + 1600.0);
+    tick();
+    tick_time = $realtime;
+    reg_expect(16'h0002, 32'd0, "EPOCH");
+    foreach (chan[p]) pm_read(p, chan[p], 8'hFF);
+    wait_until(tick_time + 1000.0);
+    foreach (chan[p]) pm_read(p, chan[p], 8'hFF);
+    for (int p = 0; p < 8; p++) alarm_check(p);
+    group("epoch 0 again");
   endtask
 
   // Test: read and clear on both sides of every bank, twice in one second,
@@ -1845,6 +1938,7 @@ module redshank_ohp_tb;
     ohp_channel_stream streams [8][4];
     ohp_channel_stream burst;
     ohp_channel_stream edge_streams [2];
+    ohp_channel_stream alarm_streams [8];
     ohp_script_policy policy;
     int chan [8][4];
     int edge_port [2];
@@ -1942,6 +2036,31 @@ module redshank_ohp_tb;
                        edge_chan[i], edge_events[i], pm_snapshot[16:0], pm_snapshot[255]));
     end
     group("short counts at 254 and 255");
+
+    // Every alarm bit of every port: TIM and BDI on all levels of one channel
+    // a port set all fourteen, and two clears then take half of them each.
+    clock_ports(8'hFF, 8'h00);
+    for (int p = 0; p < 8; p++) begin
+      policy = new(rng);
+      policy.bdi_levels = 7'h7F;
+      alarm_streams[p] = stream(77, 0, policy, 0);
+      alarm_streams[p].shorten();
+      rxd[p].pattern = '{alarm_streams[p], rx_filler[p], rx_filler[p], rx_filler[p]};
+      sink_config_write(p, 77, sink_cfg(7'h7F, 7'h00, 7'h7F, 7'h00, 2'd0, 32'h0));
+      alarm_clear(p, 16'h7F7F);
+    end
+    foreach (alarm_streams[p]) alarm_streams[p].enabled = 1;
+    while (alarm_streams[7].frame < 16) @(posedge reg_clk);
+    foreach (alarm_streams[p]) alarm_streams[p].enabled = 0;
+    #700;
+    for (int p = 0; p < 8; p++) reg_expect(16'h0010 + 16'(p), 32'h7F7F, "ALARM after defects on every level");
+    for (int p = 0; p < 8; p++) begin
+      alarm_clear(p, 16'h5555);
+      reg_expect(16'h0010 + 16'(p), 32'h2A2A, "ALARM after a clear of half its bits");
+      alarm_clear(p, 16'h2A2A);
+      reg_expect(16'h0010 + 16'(p), 32'h0, "ALARM after a clear of the other half");
+    end
+    group("every alarm bit");
   endtask
 
   // Test: port 0 alone, for checks that must reach the partition's own
