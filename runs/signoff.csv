@@ -11,7 +11,7 @@ ohp_port,exceptions,12
 ohp_port,hold_slack_ns,0.005216
 ohp_port,max_delays_ns,0.3
 ohp_port,period_ns,1
-ohp_port,power_mw,10.8529
+ohp_port,power_mw,10.7539
 ohp_port,setup_slack_ns,0.029832
 ohp_port,synth_cells,15601
 ohp_port,timed_endpoints,30168
@@ -28,7 +28,7 @@ redshank_ohp,exceptions,20
 redshank_ohp,hold_slack_ns,-0.192839
 redshank_ohp,max_delays_ns,6.6
 redshank_ohp,period_ns,1
-redshank_ohp,power_mw,262.578
+redshank_ohp,power_mw,261.772
 redshank_ohp,setup_slack_ns,-0.111634
 redshank_ohp,synth_cells,22442
 redshank_ohp,timed_endpoints,42130
