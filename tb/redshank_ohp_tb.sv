@@ -406,6 +406,18 @@ module redshank_ohp_tb;
                      words.size() > 0 ? words[words.size() - 1][63:0] & ~SOURCE_CONFIG_MASK : 64'h0));
   endtask
 
+  // configuration bits of a source-context word, in traffic
+  task automatic check_source_config(input int port, input int chan);
+    logic [127:0] value;
+    realtime lo;
+    realtime hi;
+    read_wide(port, 16'h400 + 4 * chan, 2, value, lo, hi);
+    checks++;
+    if ((value[63:0] & SOURCE_CONFIG_MASK) !== txc[port].config_of(chan))
+      fail($sformatf("port %0d source configuration of chan %0d: read %016h, expected %016h", port, chan,
+                     value[63:0] & SOURCE_CONFIG_MASK, txc[port].config_of(chan)));
+  endtask
+
   task automatic check_bwd_word(input int port, input int chan);
     logic [127:0] value;
     logic [63:0] words [$];
@@ -1209,12 +1221,26 @@ module redshank_ohp_tb;
     end
     foreach (actions[i]) actions[i].enabled = 1;
 
-    // the other row of A joins while its backward word stays the same
+    // The other row of A joins while its backward word stays the same, and
+    // its STAT and reserved bits turn over. A second write then inverts every
+    // configuration bit. A fills every egress slot meanwhile, so each write
+    // meets a cell of A in flight, and each bit is written both ways so.
     wait_until(enable_time + 1200.0);
+    for (int p = 0; p < 8; p++) txd[p].pattern = '{tx_a[p]};
     for (int p = 0; p < 8; p++) begin
       tcfg[p][6:0] = (p % 2 == 0) ? 7'h7F : 7'b1110000;
+      tcfg[p][27:7] = ~tcfg[p][27:7];
+      tcfg[p][63:58] = ~tcfg[p][63:58];
       source_config_write(p, base, tcfg[p]);
+      check_source_config(p, base);
     end
+    for (int p = 0; p < 8; p++) begin
+      tcfg[p][27:0] = ~tcfg[p][27:0];
+      tcfg[p][63:58] = ~tcfg[p][63:58];
+      source_config_write(p, base, tcfg[p]);
+      check_source_config(p, base);
+    end
+    for (int p = 0; p < 8; p++) txd[p].pattern = '{tx_a[p], tx_a[p], tx_a[p], tx_c[p], idle};
     group("configuration in traffic");
     wait_until(enable_time + 2600.0);
     for (int p = 0; p < 8; p++) begin
