@@ -90,3 +90,5 @@ r42,2026-12-21,redshank_ohp,mutant probe,,,,,,,,74d67a4,sign-off's mutant check 
 r42,2026-12-21,ohp_port,mutant probe,,,,,,,,74d67a4,sign-off's mutant check with --seed 2: 28/30 and 19/20 caught; survivors 4 and 103 equivalent and 14 untested as in r41
 r42,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,74d67a4,bench with cases on every port: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20; coverage 99.43/99.29%; power 10.75 mW
 r42,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,74d67a4,layout of r40: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 28/30 (new survivor 22: a source write bit in flight on port 4) and 20/20; coverage 99.48/99.45%; power 261.8 mW
+r43,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,9396008,source writes in flight on every port: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20; coverage 99.43/99.29%; second draw 28/30 and 19/20
+r43,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,9396008,layout of r40: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%; second draw 28/30 and 19/20

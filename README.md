@@ -23,9 +23,9 @@ routed port partition of run r21 is in
 Both levels are routed to GDS with no router violation, and hold is met in
 both modes at both corners within the hold-cell budgets. The port partition
 `ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
-`make` in r40 and signed off again as r42 with the current testbench). The
-top is **not signed off**: its sign-off run ends OPEN (r40, r41, and r42 with
-the current testbench), and every open item
+`make` in r40 and signed off again as r43 with the current testbench). The
+top is **not signed off**: its sign-off run ends OPEN (r40 to r42, and r43
+with the current testbench), and every open item
 stands, with its figure, in [signoff/pending](signoff/pending). The main
 ones:
 
@@ -43,11 +43,11 @@ Every own check of both levels passes on r21 and r40 (`make own-checks`).
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r42 sign-off | 74d67a4 |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r42 sign-off | 74d67a4 |
-| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r42 sign-off | 74d67a4 |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r43 sign-off | 9396008 |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r43 sign-off | 9396008 |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r43 sign-off | 9396008 |
 | Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +5 ps | r40 flat timing | c3b8352 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r42 sign-off | 74d67a4 |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r43 sign-off | 9396008 |
 | Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 42.1 ps; `reg_clk` 47.0 ps; `scan_clk` in shift, flat, 93.2 ps | r21, r40 | c3b8352 |
 | Insertion delay | 600 ps | partition 216.6 ps; port clocks flat 344.4 ps; `reg_clk` 580.9 ps; `scan_clk` flat 581.3 ps | r21, r40 | c3b8352 |
 | Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
@@ -56,9 +56,9 @@ Every own check of both levels passes on r21 and r40 (`make own-checks`).
 | Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
 | Plain channels | 12 um | 5.04 um | r40 | c3b8352 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r40 | c3b8352 |
-| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r42 sign-off | 74d67a4 |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r42 sign-off | 74d67a4 |
-| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r42 sign-off | 74d67a4 |
+| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r43 sign-off | 9396008 |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r43 sign-off | 9396008 |
+| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r43 sign-off | 9396008 |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
 | Cells, top's own logic | about 16,000 | 22,442 synthesised, 39,523 routed | r40 sign-off | c3b8352 |
 
@@ -72,9 +72,10 @@ that rests on their timing is an estimate.
 
 The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
 the partition (99.5% and 99.5% at the top), and catches 30 of 30 and 19 of
-20 of sign-off's drawn mutants there and 28 of 30 and 20 of 20 at the top (r42
-sign-off). Coverage is part of CI. A second draw of mutants, run as a probe
-of the bench, catches 28 of 30 and 19 of 20 on both levels (r42).
+20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
+(r43 sign-off). Coverage is part of CI. A second draw of mutants, run as a
+probe of the bench, catches 28 of 30 and 19 of 20 on both levels (r42 and
+r43).
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -82,18 +83,18 @@ commit.
 
 ### Known weaknesses
 
-- Two mutants of sign-off's draw survive as in r41, neither visible in RTL
-  simulation: `reg_xing` raised inverted (it only reorders two
+- Two mutants of sign-off's draw survive (r43, as in r41), neither visible
+  in RTL simulation: `reg_xing` raised inverted (it only reorders two
   synchronisers that resolve together), and the `rx_idle` term of
   `reg_access` (the top toggles its request only after the acknowledge, so
-  the decode cycle never sees it change). A third survives at the top in
-  r42: bit 23 of port 4's source-configuration write stuck at 1 where the
-  write meets a copy in flight. The r41 bench caught it only because its
-  random STAT values had a 0 there.
+  the decode cycle never sees it change). A third, a source-configuration
+  bit stuck where a write meets a cell in flight on port 4, survived r42
+  and has had a test since r43: the r41 bench had caught it only through a
+  random STAT value.
 - In the second draw (`--seed 2`), the top's bench first caught only 23 of
   30 (r41): most survivors sat in one port's copy of a unit that the bench
   checked on other ports only. The cases now run on every port and PM slice
-  (r42), and three survivors are left at each level. At the top, one is
+  (r42 and r43), and three survivors are left at each level. At the top, one is
   equivalent (a PM slice never sends snapshot lanes while a command waits)
   and two sit in one channel's copy of a PM slice's read epoch (channel 17
   of slice 0, and channel 24 of slice 3), which no test reaches: the bench
@@ -104,9 +105,10 @@ commit.
   backward table) shows only when a register read of the table and a
   datapath read that meets a write share a slot, which no test reaches. The
   survivors and the reasons are in
-  [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst) and
-  [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
-- The bench leaves three places of the RTL unreached (r42, as in r41): the unused
+  [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst),
+  [runs/r43-source-write-in-flight.rst](runs/r43-source-write-in-flight.rst)
+  and [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
+- The bench leaves three places of the RTL unreached (r43, as in r41): the unused
   encodings of `eg_source`'s access state, and the saturation of the 16-bit
   lost-record count of `pm_queue` and of the 17-bit PM counts of
   `pm_slice`, which the unit benches reach instead.
@@ -129,7 +131,7 @@ commit.
   annotation figure: each is one output of a full adder whose other output
   is used (96 in each partition, 4 at the top, r40). No cell of either level
   is without a load.
-- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40 to r42, at
+- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40 to r43, at
   `u_pm_slice3` from a partition's PM record), where the router's own
   extracted timing read 8 ps.
 - The top's repair on extracted wires asks outputs to hold longer in shift
