@@ -167,11 +167,11 @@ check, `signoff run --early` on both levels, the floorplan and scan check,
 and the project's own short checks (scan shift, reset, counter saturation,
 backward-table capture), each beside a bad input that must fail. The two
 sign-off runs and the partition's flow run side by side, and the rest one at
-a time. It took 17 minutes on this machine at the last landing (a fresh
+a time. It took 19 minutes on this machine at the last landing (a fresh
 clone with an empty HOME), most of it in the top's mutant check, against the
 20 minutes we aim at. The bench's twelve runs take 27 s together on the RTL
-(r42), under the 40 s that sign-off asks for, since its gate-level and
-mutant checks repeat them.
+(r42, against 22 s before the cases on every port), under the 40 s that
+sign-off asks for, since its gate-level and mutant checks repeat them.
 
 `make ohp_port-route ohp_port-views` builds the partition to GDS and its
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
