@@ -79,6 +79,20 @@ package ohp_bench_pkg;
     endfunction
   endclass
 
+  // A far-end error on level 0 in every frame (BEI 1 to 8), for counts that
+  // grow by one with each record
+  class ohp_bei_policy extends ohp_oh_policy;
+    function new(ohp_rng rng);
+      super.new(rng);
+    endfunction
+
+    virtual function void new_frame(int frame, ref logic [2:0] stat[7], ref bit bdi[7],
+                                    ref logic [3:0] bei[7], ref logic [7:0] bip_error[7]);
+      super.new_frame(frame, stat, bdi, bei, bip_error);
+      bei[0] = 4'(1 + rng.below(8));
+    endfunction
+  endclass
+
   // Scripted overhead: level faults and BDI from a given frame on
   class ohp_script_policy extends ohp_oh_policy;
     logic [6:0] fault_levels;

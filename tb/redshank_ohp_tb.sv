@@ -1432,9 +1432,13 @@ module redshank_ohp_tb;
     int position;
     logic [63:0] write_data;
     logic [31:0] unused;
+    realtime last_write;
+    int alone [2];
 
     clock_ports(8'h0F, 8'h0F);
     default_traffic();
+    last_write = 0.0;
+    alone = '{0, 0};
     // egress: channel A in runs of consecutive slots, channel G every (p + 1)th slot
     for (int p = 0; p < 4; p++) begin
       chan[p] = 3 + 7 * p;
@@ -1462,10 +1466,17 @@ module redshank_ohp_tb;
     for (int i = 0; i < 8; i++) if (i != 4) tx_streams[i].enabled = 1;
 
     // Sweep: the commit request goes out k cycles after a cell of the
-    // target channel starts, for k = 0 to 23.
+    // target channel starts, for k = 0 to 23, first to whichever channel
+    // comes, then to channel G of port 2 and of port 3 alone. A write whose
+    // read lands just before a write-back of G, with no cell of G in flight
+    // until it lands, must keep the written-back state; with G in every slot
+    // or every second slot a later cell of G is always in flight.
     cycle = tx_high[0] + tx_low[0];
     #400;
+    for (int pass = 0; pass < 3; pass++)
     for (int k = 0; k < 24; k++) begin
+      int only;
+      only = (pass == 0) ? -1 : 5 + pass;
       found = -1;
       edge_time = 0.0;
       for (int j = 12; j < 400 && found < 0; j++) begin
@@ -1475,7 +1486,7 @@ module redshank_ohp_tb;
           int p;
           i = (k + q) % 8;
           p = i % 4;
-          if (i == 4) continue;
+          if (i == 4 || (only >= 0 && i != only)) continue;
           // first tx edge at or after the request, counted from the last slot start
           edge_cycles = longint'($ceil((edge_time - txd[p].slot_time) / cycle - 1.0e-3));
           if ((edge_cycles - k) % 8 != 0) continue;
@@ -1485,10 +1496,13 @@ module redshank_ohp_tb;
           found = i;
         end
       end
+      // the reg_clk edges reach only some offsets of one channel's cells
+      if (found < 0 && only >= 0) continue;
       if (found < 0) begin
         fail($sformatf("no cell start %0d cycles before a reg_clk edge", k));
         continue;
       end
+      if (only >= 0) alone[pass - 1]++;
       tcfg[found][27:7] = 21'(rng.next());
       tcfg[found][63:58] = 6'(rng.next());
       // state bits in the write data must be ignored
@@ -1498,18 +1512,32 @@ module redshank_ohp_tb;
       txc[found % 4].begin_config(chan[found], write_data, $realtime);
       mgmt_access(1, port_addr(found % 4, 16'h400 + 4 * chan[found] + 1), write_data[63:32], unused);
       txc[found % 4].end_config(acc_ack);
+      last_write = acc_ack;
       if (acc_req < edge_time - 0.5 || acc_req > edge_time + 0.5)
         fail($sformatf("sweep request at %0.3f ns, planned %0.3f ns", acc_req, edge_time));
+    end
+    for (int i = 0; i < 2; i++) begin
+      checks++;
+      if (alone[i] < 4) fail($sformatf("%0d writes to channel G of port %0d alone, not 4", alone[i], i + 2));
+      $display("writes to channel G of port %0d alone: %0d", i + 2, alone[i]);
     end
     group("source writes");
 
     for (int i = 0; i < 8; i++) if (i != 4) check_source_word(i % 4, chan[i]);
-    wait_until(enable_time + 2700.0);
+    // A write that keeps a state older than the write-back which lands just
+    // after its read loses that cell's share of the BIP-8. The byte goes out
+    // two frames later, so the channels run for three frames of the slowest
+    // (channel G of port 3, a cell every 4 slots, 3824 ns a frame) past the
+    // last write, and the BIP-8 is checked on every port.
+    wait_until((enable_time + 2700.0 > last_write + 3.0 * 3824.0) ? enable_time + 2700.0 : last_write + 3.0 * 3824.0);
     for (int i = 0; i < 8; i++) if (i != 4) tx_streams[i].enabled = 0;
     #40;
     for (int i = 0; i < 8; i++) if (i != 4) check_source_word(i % 4, chan[i]);
-    if (txc[0].bip_checked == 0) fail("no BIP-8 checked on the egress output of port 0");
-    $display("egress BIP-8 bytes checked on port 0: %0d", txc[0].bip_checked);
+    for (int p = 0; p < 4; p++) begin
+      checks++;
+      if (txc[p].bip_checked == 0) fail($sformatf("no BIP-8 checked on the egress output of port %0d", p));
+      $display("egress BIP-8 bytes checked on port %0d: %0d", p, txc[p].bip_checked);
+    end
     group("read-back");
   endtask
 
@@ -1957,6 +1985,130 @@ module redshank_ohp_tb;
     group("epoch 0 again");
   endtask
 
+  // Every channel's copy of its read epoch, on both sides of every bank,
+  // after a reg_clk reset. The reset leaves each channel read in epoch 0, so
+  // the records of epoch 0 go to its main word. Three ticks later the first
+  // sweep (epoch 3) reads every channel, which returns them and makes the
+  // channel current, and after a tick to epoch 0 the second sweep finds in
+  // the main word exactly the records between the two reads. A copy with a
+  // bit stuck at 1 sends the records of epoch 0 to the short counts, which
+  // the first sweep sees, and one stuck at 0 those of epoch 3, which the
+  // second sees.
+  //
+  // A read that also marks another channel of its side, or its channel on
+  // the other side, as read sends that channel's later records to its main
+  // word too early, which shows when that channel is read. So each sweep
+  // reads in four blocks of 40 channels, with a burst of records between
+  // blocks on the channels still to be read: the first sweep reads the even
+  // side and then the odd, in rising channel order, and the second the odd
+  // side and then the even, in falling order.
+  //
+  // A read that leaves the copy as it was keeps the channel stale in epoch 3
+  // and current in epoch 0, so its records after the first read and those
+  // before the second trade places. The first sweep ends with three records
+  // on every channel and the second brings 0, 1 or 2 before each read, so
+  // the two counts never agree.
+  //
+  // The port clocks run only for the configuration and the bursts, in which
+  // every port that takes part sends a record every 24 ns, and each channel
+  // of the burst one every 0.96 or 1.92 us. Every record carries a far-end
+  // error on level 0, so each adds one to that count.
+  ohp_channel_stream sweep [8][80];
+
+  // Records on the channels lo to hi of each side's port in every bank (none
+  // where lo > hi), one from each
+  task automatic sweep_burst(input int even_lo, input int even_hi, input int odd_lo, input int odd_hi);
+    int lo;
+    int hi;
+    int longest;
+    logic [7:0] ports;
+    longest = 0;
+    ports = '0;
+    for (int p = 0; p < 8; p++) begin
+      lo = (p % 2 == 0) ? even_lo : odd_lo;
+      hi = (p % 2 == 0) ? even_hi : odd_hi;
+      rxd[p].pattern.delete();
+      for (int c = lo; c <= hi; c++) begin
+        sweep[p][c].enabled = 1;
+        rxd[p].pattern.push_back(sweep[p][c]);
+        for (int k = 0; k < 2; k++) rxd[p].pattern.push_back(rx_filler[p]);
+      end
+      ports[p] = rxd[p].pattern.size() > 0;
+      if (rxd[p].pattern.size() > longest) longest = rxd[p].pattern.size();
+    end
+    clock_ports(ports, 8'h00);
+    #(8.0 * longest + 40.0);
+    for (int p = 0; p < 8; p++)
+      for (int c = 0; c < 80; c++) sweep[p][c].enabled = 0;
+    // the records cross into the banks before the port clocks stop, while
+    // the next block is read
+    fork
+      begin
+        #700;
+        clock_ports(8'h00, 8'h00);
+      end
+    join_none
+  endtask
+
+  // one block of 40 channels on one side of every bank
+  task automatic sweep_block(input int side, input int first, input int step);
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 40; k++) pm_read(2 * b + side, first + step * k, 8'h01);
+  endtask
+
+  task automatic pm_epoch_sweep();
+    logic [127:0] cfg;
+    ohp_bei_policy bei_policy;
+
+    reg_reset_on();
+    #20;
+    reg_reset_off();
+    wait_until(reg_release_time + pm_clear_ns + 100.0);
+    reg_expect(16'h0002, 32'd0, "EPOCH after reset");
+    default_traffic();
+    cfg = sink_cfg(7'h01, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0);
+    // idle ingress while the port is configured
+    for (int p = 0; p < 8; p++) rxd[p].pattern.delete();
+    for (int p = 0; p < 8; p++) begin
+      clock_ports(8'(1 << p), 8'h00);
+      for (int c = 0; c < 80; c++) begin
+        bei_policy = new(rng);
+        sweep[p][c] = stream(c, 0, bei_policy, 0);
+        sweep[p][c].shorten();
+        sink_config_write(p, c, cfg);
+      end
+    end
+    sweep_burst(0, 79, 0, 79);
+    #700;
+    group("epoch sweep, epoch 0");
+    repeat (3) tick();
+    reg_expect(16'h0002, 32'd3, "EPOCH");
+
+    sweep_block(0, 0, 1);
+    sweep_burst(40, 79, 0, 39);
+    sweep_block(0, 40, 1);
+    sweep_burst(1, 0, 40, 79);
+    sweep_block(1, 0, 1);
+    sweep_burst(1, 0, 40, 79);
+    sweep_block(1, 40, 1);
+    repeat (3) begin
+      sweep_burst(0, 79, 0, 79);
+      #700;
+    end
+    group("epoch sweep, first reads");
+    tick();
+    reg_expect(16'h0002, 32'd0, "EPOCH");
+
+    sweep_block(1, 79, -1);
+    sweep_burst(40, 79, 0, 39);
+    sweep_block(1, 39, -1);
+    sweep_burst(0, 39, 1, 0);
+    sweep_block(0, 79, -1);
+    sweep_burst(0, 39, 1, 0);
+    sweep_block(0, 39, -1);
+    group("epoch sweep, second reads");
+  endtask
+
   // Test: read and clear on both sides of every bank, twice in one second,
   // then a short count driven past its limit, and two to the edge of it
 
@@ -2087,6 +2239,8 @@ module redshank_ohp_tb;
       reg_expect(16'h0010 + 16'(p), 32'h0, "ALARM after a clear of the other half");
     end
     group("every alarm bit");
+
+    pm_epoch_sweep();
   endtask
 
   // Test: port 0 alone, for checks that must reach the partition's own
@@ -2757,7 +2911,7 @@ module redshank_ohp_tb;
     end
     default_traffic();
 
-    limit_ns = 30000.0;
+    limit_ns = (name == "pm_epoch") ? 300000.0 : 30000.0;
     fork
       begin
         #(limit_ns);
