@@ -2820,6 +2820,13 @@ module redshank_ohp_tb;
       $display("records cut off by reg_clk resets on port %0d: %0d", p, data);
       checks++;
       if (data > 32) fail($sformatf("port %0d counts %0d cut records", p, data));
+      // A record that the port holds in flight when the reset reaches it is
+      // dropped and counted, not sent again after the reset. The sweep's
+      // resets fall at the same times at every seed, and three of them met
+      // a record in flight on each of these ports at seeds 1 to 5; a queue
+      // that keeps the held record counts none.
+      checks++;
+      if (data < 1) fail($sformatf("port %0d counts no record cut off by the reg_clk resets", p));
       reg_expect(port_addr(p, 16'h841), 32'h0, "offset beside the lost-record counter");
     end
     wait_until(reg_release_time + pm_clear_ns + 50.0);
