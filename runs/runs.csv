@@ -92,3 +92,8 @@ r42,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,74d67a4,bench with 
 r42,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,74d67a4,layout of r40: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 28/30 (new survivor 22: a source write bit in flight on port 4) and 20/20; coverage 99.48/99.45%; power 261.8 mW
 r43,2026-12-21,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,9396008,source writes in flight on every port: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20; coverage 99.43/99.29%; second draw 28/30 and 19/20
 r43,2026-12-21,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,9396008,layout of r40: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%; second draw 28/30 and 19/20
+r44,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,e8152db,read-epoch sweep and source writes to one channel: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20; coverage 99.43/99.29%; layouts rebuilt by make on a new machine with the same figures
+r44,2026-12-22,ohp_port,mutant probe,,,,,,,,e8152db,second draw 28/30 and 19/20 (survivors 4 and 103 equivalent by reasoning and 14 untested as in r42); third draw 29/30 and 18/20 (survivors 11 and 92 equivalent by reasoning; 98 caught by the bench of cf59336 in a scratch build)
+r44,2026-12-22,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,e8152db,layout of r40: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40) on the second run; the first ran beside the partition's and failed levels; mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%
+r44,2026-12-22,redshank_ohp,mutant probe,,,,,,,,e8152db,second draw 29/30 and 20/20 (survivor 19 equivalent by reasoning); third draw 29/30 and 20/20 (survivor 11: service order of records and a waiting PM_CMD, unchecked)
+r44,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,cf59336,again on the bench with the reg_reset bound, alone: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20; coverage 99.43/99.29%

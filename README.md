@@ -23,9 +23,9 @@ routed port partition of run r21 is in
 Both levels are routed to GDS with no router violation, and hold is met in
 both modes at both corners within the hold-cell budgets. The port partition
 `ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
-`make` in r40 and signed off again as r43 with the current testbench). The
-top is **not signed off**: its sign-off run ends OPEN (r40 to r42, and r43
-with the current testbench), and every open item
+`make` in r40 and again in r44, and signed off again in r44 on the current
+testbench, commit cf59336). The top is **not signed off**: its sign-off run ends
+OPEN (r40 to r44), and every open item
 stands, with its figure, in [signoff/pending](signoff/pending). The main
 ones:
 
@@ -39,15 +39,16 @@ ones:
 - The cell counts differ from plan (below), and the locked limits state
   twice the specification's planned counts.
 
-Every own check of both levels passes on r21 and r40 (`make own-checks`).
+Every own check of both levels passes on r21 and r40 (`make own-checks`,
+run again on the layouts rebuilt in r44).
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r43 sign-off | 9396008 |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r43 sign-off | 9396008 |
-| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r43 sign-off | 9396008 |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r44 sign-off | e8152db |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r44 sign-off | e8152db |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r44 sign-off | cf59336 |
 | Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +5 ps | r40 flat timing | c3b8352 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r43 sign-off | 9396008 |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r44 sign-off | e8152db |
 | Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 42.1 ps; `reg_clk` 47.0 ps; `scan_clk` in shift, flat, 93.2 ps | r21, r40 | c3b8352 |
 | Insertion delay | 600 ps | partition 216.6 ps; port clocks flat 344.4 ps; `reg_clk` 580.9 ps; `scan_clk` flat 581.3 ps | r21, r40 | c3b8352 |
 | Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
@@ -56,9 +57,9 @@ Every own check of both levels passes on r21 and r40 (`make own-checks`).
 | Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
 | Plain channels | 12 um | 5.04 um | r40 | c3b8352 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r40 | c3b8352 |
-| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r43 sign-off | 9396008 |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r43 sign-off | 9396008 |
-| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r43 sign-off | 9396008 |
+| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r44 sign-off | cf59336 |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r44 sign-off | e8152db |
+| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r44 sign-off | e8152db |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
 | Cells, top's own logic | about 16,000 | 22,442 synthesised, 39,523 routed | r40 sign-off | c3b8352 |
 
@@ -73,9 +74,11 @@ that rests on their timing is an estimate.
 The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
 the partition (99.5% and 99.5% at the top), and catches 30 of 30 and 19 of
 20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
-(r43 sign-off). Coverage is part of CI. A second draw of mutants, run as a
-probe of the bench, catches 28 of 30 and 19 of 20 on both levels (r42 and
-r43).
+(r44 sign-off, the partition on commit cf59336 and the top on e8152db; CI on
+cf59336 gives the top the same figures). Coverage is part of CI. Two more draws of mutants, run as
+probes of the bench (r44), catch 28 of 30 and 19 of 20 (second draw) and 29
+of 30 and 18 of 20 (third) on the partition, and 29 of 30 and 20 of 20 at
+the top in both.
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -83,32 +86,35 @@ commit.
 
 ### Known weaknesses
 
-- Two mutants of sign-off's draw survive (r43, as in r41), neither visible
+- Two mutants of sign-off's draw survive (r44, as in r41), neither visible
   in RTL simulation: `reg_xing` raised inverted (it only reorders two
   synchronisers that resolve together), and the `rx_idle` term of
   `reg_access` (the top toggles its request only after the acknowledge, so
-  the decode cycle never sees it change). A third, a source-configuration
-  bit stuck where a write meets a cell in flight on port 4, survived r42
-  and has had a test since r43: the r41 bench had caught it only through a
-  random STAT value.
-- In the second draw (`--seed 2`), the top's bench first caught only 23 of
-  30 (r41): most survivors sat in one port's copy of a unit that the bench
-  checked on other ports only. The cases now run on every port and PM slice
-  (r42 and r43), and three survivors are left at each level. At the top, one is
-  equivalent (a PM slice never sends snapshot lanes while a command waits)
-  and two sit in one channel's copy of a PM slice's read epoch (channel 17
-  of slice 0, and channel 24 of slice 3), which no test reaches: the bench
-  reads four channels a slice. On the partition, two are equivalent (a clock
-  gate held open in front of registers that the memory takes only with
-  their write enable, and the channel of a cell taken from its last word
-  instead of its first), and one (the datapath's second-read gate of the
-  backward table) shows only when a register read of the table and a
-  datapath read that meets a write share a slot, which no test reaches. The
+  the decode cycle never sees it change).
+- Other draws (`--seed 2` and `--seed 3`, r44) leave one survivor at the top
+  in each and three on the partition in each. At the top: a PM slice's lane
+  sending with `~cmd_ready` stuck at 1, equivalent by reasoning (a command
+  never waits while lanes are sent), and a PM slice's backlog synchroniser
+  stuck at 1, which only puts records before a waiting `PM_CMD`; the bench
+  accepts a record that meets a read on either side of it and checks no
+  service order. On the partition: a clock gate held open in front of
+  registers that the memory takes only with their write enable, and the
+  channel of a cell taken from its last word instead of its first (both
+  equivalent by reasoning); the datapath's second-read gate of the backward
+  table, which shows only when a register read of the table and a datapath
+  read that meets a write share a slot, which no test reaches; bit 62 of the
+  backward-table read register stuck at 0 and the table's write enable stuck
+  at 1 (equivalent in function by reasoning: those bits are always written
+  0, and the stuck enable rewrites the last word with the same data); and
+  `pm_queue` keeping a record that a `reg_clk` reset cuts off, which the
+  bench now catches with a lower bound on the cut count (commit cf59336,
+  after the r44 runs; shown on a scratch build of that draw, not in a
+  sign-off probe). None of the equivalences was proved formally. The
   survivors and the reasons are in
-  [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst),
-  [runs/r43-source-write-in-flight.rst](runs/r43-source-write-in-flight.rst)
-  and [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
-- The bench leaves three places of the RTL unreached (r43, as in r41): the unused
+  [runs/r44-epoch-sweep.rst](runs/r44-epoch-sweep.rst),
+  [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst) and
+  [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
+- The bench leaves three places of the RTL unreached (r44, as in r41): the unused
   encodings of `eg_source`'s access state, and the saturation of the 16-bit
   lost-record count of `pm_queue` and of the 17-bit PM counts of
   `pm_slice`, which the unit benches reach instead.
@@ -131,7 +137,7 @@ commit.
   annotation figure: each is one output of a full adder whose other output
   is used (96 in each partition, 4 at the top, r40). No cell of either level
   is without a load.
-- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40 to r43, at
+- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40 to r44, at
   `u_pm_slice3` from a partition's PM record), where the router's own
   extracted timing read 8 ps.
 - The top's repair on extracted wires asks outputs to hold longer in shift
@@ -167,11 +173,16 @@ check, `signoff run --early` on both levels, the floorplan and scan check,
 and the project's own short checks (scan shift, reset, counter saturation,
 backward-table capture), each beside a bad input that must fail. The two
 sign-off runs and the partition's flow run side by side, and the rest one at
-a time. It took 19 minutes on this machine at the last landing (a fresh
-clone with an empty HOME), most of it in the top's mutant check, against the
-20 minutes we aim at. The bench's twelve runs take 27 s together on the RTL
-(r42, against 22 s before the cases on every port), under the 40 s that
-sign-off asks for, since its gate-level and mutant checks repeat them.
+a time. In a fresh clone with an empty HOME it passed in 30.5 minutes at
+commit cf59336, run beside a whole sign-off run of the partition (and the
+end of the top's), and in 19
+minutes alone at commit fa2ea3d; most of it is the top's mutant check. The
+20 minutes we aim at were met only alone, and not measured alone with the
+current bench. The bench's twelve runs take 43 s together on the RTL
+on an idle machine (r44; 52 s in sign-off's bench check beside a layout
+build), over the 40 s above which sign-off notes that its gate-level and
+mutant checks slow down; `pm_epoch` (6.4 s, with the read-epoch sweep) and
+`source_write` (5.9 s) are the longest. The check passes with that note.
 
 `make ohp_port-route ohp_port-views` builds the partition to GDS and its
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
