@@ -135,7 +135,8 @@ e8152db (folders ``probe-*-s2`` and ``probe-*-s3``, not committed):
      - 28 of 30, 19 of 20 (survivors 4, 14 and 103, as in r42)
      - 29 of 30, 20 of 20 (survivor 19)
    * - third (``--seed 3``)
-     - 29 of 30, 18 of 20 (survivors 11, 92 and 98)
+     - 29 of 30, 18 of 20 (survivors 11, 92 and 98); 19 of 20 on the bench
+       of cf59336 (98 caught)
      - 29 of 30, 20 of 20 (survivor 11)
 
 The survivors that are left, with what was run or reasoned for each:
@@ -171,4 +172,7 @@ The survivors that are left, with what was run or reasoned for each:
   runs, not on a proof).
   In a scratch build of that bench on the third draw's mutated netlist (not
   committed), ``reg_reset`` fails on mutant 98 (all three ports count 0) at
-  seeds 1 to 3 and passes unmutated.
+  seeds 1 to 3 and passes unmutated. The third draw run again on the
+  partition with the bench of cf59336 (folder ``probe-part-s3b``, not
+  committed) catches it in ``reg_reset``: 29 of 30 and 19 of 20, survivors 11
+  and 92.

@@ -77,8 +77,8 @@ the partition (99.5% and 99.5% at the top), and catches 30 of 30 and 19 of
 (r44 sign-off, the partition on commit cf59336 and the top on e8152db; CI on
 cf59336 gives the top the same figures). Coverage is part of CI. Two more draws of mutants, run as
 probes of the bench (r44), catch 28 of 30 and 19 of 20 (second draw) and 29
-of 30 and 18 of 20 (third) on the partition, and 29 of 30 and 20 of 20 at
-the top in both.
+of 30 and 19 of 20 (third, on commit cf59336) on the partition, and 29 of 30
+and 20 of 20 at the top in both (on e8152db).
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -91,26 +91,26 @@ commit.
   synchronisers that resolve together), and the `rx_idle` term of
   `reg_access` (the top toggles its request only after the acknowledge, so
   the decode cycle never sees it change).
-- Other draws (`--seed 2` and `--seed 3`, r44) leave one survivor at the top
-  in each and three on the partition in each. At the top: a PM slice's lane
-  sending with `~cmd_ready` stuck at 1, equivalent by reasoning (a command
-  never waits while lanes are sent), and a PM slice's backlog synchroniser
-  stuck at 1, which only puts records before a waiting `PM_CMD`; the bench
-  accepts a record that meets a read on either side of it and checks no
-  service order. On the partition: a clock gate held open in front of
-  registers that the memory takes only with their write enable, and the
-  channel of a cell taken from its last word instead of its first (both
-  equivalent by reasoning); the datapath's second-read gate of the backward
-  table, which shows only when a register read of the table and a datapath
-  read that meets a write share a slot, which no test reaches; bit 62 of the
-  backward-table read register stuck at 0 and the table's write enable stuck
-  at 1 (equivalent in function by reasoning: those bits are always written
-  0, and the stuck enable rewrites the last word with the same data); and
-  `pm_queue` keeping a record that a `reg_clk` reset cuts off, which the
-  bench now catches with a lower bound on the cut count (commit cf59336,
-  after the r44 runs; shown on a scratch build of that draw, not in a
-  sign-off probe). None of the equivalences was proved formally. The
-  survivors and the reasons are in
+- Other draws (`--seed 2` and `--seed 3`, r44) leave one survivor at the
+  top in each, and three and two on the partition. At the top: a PM slice's
+  lane sending with `~cmd_ready` stuck at 1, equivalent by reasoning (a
+  command never waits while lanes are sent), and a PM slice's backlog
+  synchroniser stuck at 1, which only puts records before a waiting
+  `PM_CMD`; the bench accepts a record that meets a read on either side of
+  it and checks no service order. On the partition, second draw: a clock
+  gate held open in front of registers that the memory takes only with
+  their write enable, and the channel of a cell taken from its last word
+  instead of its first (both equivalent by reasoning), and the datapath's
+  second-read gate of the backward table, which shows only when a register
+  read of the table and a datapath read that meets a write share a slot,
+  which no test reaches. Third draw: bit 62 of the backward-table read
+  register stuck at 0 and the table's write enable stuck at 1, both
+  equivalent in function by reasoning (those bits are always written 0, and
+  the stuck enable rewrites the last word with the same data). A third
+  survivor of that draw, `pm_queue` keeping a record that a `reg_clk` reset
+  cuts off, is caught since commit cf59336 by a lower bound on the cut
+  count. None of the equivalences was proved formally. The survivors and
+  the reasons are in
   [runs/r44-epoch-sweep.rst](runs/r44-epoch-sweep.rst),
   [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst) and
   [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
