@@ -2848,6 +2848,54 @@ module redshank_ohp_tb;
     return reg_edge_time + 4.0 * ($floor((t - reg_edge_time) / 4.0 + 1.0e-6) + 1.0);
   endfunction
 
+  // Tests
+  // Each test runs in an initial block of its own, so that the simulator's
+  // C++ has one function a test. With the tests called from one block, that
+  // one function took most of the bench's compile time.
+
+  bit test_go = 0;
+  bit test_done = 0;
+
+  initial begin wait (test_go); if (test_name == "workload") begin test_workload(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "rx_reset") begin test_rx_reset(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "tx_reset") begin test_tx_reset(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "reg_reset") begin test_reg_reset(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "registers") begin test_registers(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "source_write") begin test_source_write(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "pm_burst") begin test_pm_burst(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "pm_second") begin test_pm_second(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "pm_epoch") begin test_pm_epoch(); test_done = 1; end end
+
+  // the checks on every port share the context loop's run
+  initial begin
+    wait (test_go);
+    if (test_name == "context_loop") begin
+      test_context_loop();
+      test_every_port();
+      test_done = 1;
+    end
+  end
+
+  // the sweep shares the collision test's run
+  initial begin
+    wait (test_go);
+    if (test_name == "backward_collision") begin
+      test_backward_collision();
+      test_backward_sweep();
+      test_done = 1;
+    end
+  end
+
+  // the capture in test_mode ends the run of port 0's cases
+  initial begin
+    wait (test_go);
+    if (test_name == "port_zero") begin
+      test_port_zero();
+      test_scan_capture();
+      test_done = 1;
+    end
+  end
+
   // Run
 
   initial begin
@@ -2930,33 +2978,12 @@ module redshank_ohp_tb;
 
     start_up();
     irq_masked_off = 1;
-    case (name)
-      "workload": test_workload();
-      "rx_reset": test_rx_reset();
-      "tx_reset": test_tx_reset();
-      "reg_reset": test_reg_reset();
-      "registers": test_registers();
-      // the checks on every port share the context loop's run
-      "context_loop": begin
-        test_context_loop();
-        test_every_port();
-      end
-      "source_write": test_source_write();
-      // the sweep shares the collision test's run, and the capture in
-      // test_mode ends the run of port 0's cases
-      "backward_collision": begin
-        test_backward_collision();
-        test_backward_sweep();
-      end
-      "pm_burst": test_pm_burst();
-      "pm_second": test_pm_second();
-      "pm_epoch": test_pm_epoch();
-      "port_zero": begin
-        test_port_zero();
-        test_scan_capture();
-      end
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    if (name inside {"workload", "rx_reset", "tx_reset", "reg_reset", "registers", "context_loop", "source_write",
+                     "backward_collision", "pm_burst", "pm_second", "pm_epoch", "port_zero"}) begin
+      test_go = 1;
+      wait (test_done);
+    end
+    else fail($sformatf("unknown test %s", name));
 
     #100;
     for (int p = 0; p < 8; p++) begin
