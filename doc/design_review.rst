@@ -84,7 +84,8 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Serious
      - 48 entries. Queued records go ahead of read-and-clear while either
        queue holds more than 8, and IDs above 79 make no record.
-     - ``+test=pm_burst`` (passes)
+     - ``+test=pm_burst``, and ``+test=pm_second`` for read-and-clear ahead
+       of records below that level (pass)
    * - DR-8 Shift clocking missed insertion and skew and piled up hold buffers
      - A ``scan_clk`` trunk from the west end cost 325 to 575 ps before the
        trees, so shift insertion reached 615 to 1,200 ps against 600.

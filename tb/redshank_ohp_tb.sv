@@ -72,6 +72,7 @@ module redshank_ohp_tb;
   realtime alarm_clear_lo [8][16];
   realtime alarm_clear_hi [8][16];
   logic [255:0] pm_snapshot;
+  realtime pm_command_ns;
   int checks;
 
   // Reset-test bookkeeping
@@ -481,6 +482,7 @@ module redshank_ohp_tb;
       mask[32 * k +: 32] = '1;
     end
     pm_snapshot = snapshot;
+    pm_command_ns = hi - lo;
     checks++;
     history = pm.describe(port, chan);
     if (!pm.command(port, chan, lo, hi, snapshot, mask, expected)) begin
@@ -1924,6 +1926,8 @@ module redshank_ohp_tb;
 
   task automatic test_pm_second();
     ohp_channel_stream rx_streams [8];
+    ohp_channel_stream short_streams [8];
+    realtime quiet_ns [8];
     int chan [8];
     realtime tick_time;
 
@@ -1983,6 +1987,43 @@ module redshank_ohp_tb;
     foreach (chan[p]) pm_read(p, chan[p], 8'hFF);
     for (int p = 0; p < 8; p++) alarm_check(p);
     group("epoch 0 again");
+
+    // A read and clear goes ahead of the records while neither queue of its
+    // bank holds more than 8, so records on both ports of every bank, one
+    // every 24 ns a port, may delay the command by one bank slot (8 ns) and
+    // one reg_clk cycle of phase at most. Each port's command on a quiet
+    // bank gives the time to compare with. The short frames change no STAT
+    // or BDI, because rows 1 and 2 share their one cell, which no real frame
+    // does, and with changes the model and the RTL differed on levels 5 and 6.
+    foreach (rx_streams[p]) rx_streams[p].enabled = 0;
+    for (int p = 0; p < 8; p++) begin
+      short_streams[p] = stream(chan[p] + 1, 0, random_policy(0, 0, 500, 300), 0);
+      short_streams[p].shorten();
+      rxd[p].pattern = '{short_streams[p], rx_filler[p], rx_filler[p]};
+      sink_config_write(p, chan[p] + 1, sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
+    end
+    #600;
+    for (int p = 0; p < 8; p++) begin
+      pm_read(p, chan[p] + 1, 8'h01);
+      quiet_ns[p] = pm_command_ns;
+    end
+    for (int p = 0; p < 8; p++) short_streams[p].enabled = 1;
+    #200;
+    for (int p = 0; p < 8; p++) begin
+      pm_read(p, chan[p] + 1, 8'h01);
+      checks++;
+      $display("PM_CMD of port %0d: %0.1f ns quiet, %0.1f ns among records", p, quiet_ns[p], pm_command_ns);
+      if (pm_command_ns > quiet_ns[p] + 12.0)
+        fail($sformatf("port %0d: PM_CMD took %0.1f ns among records, %0.1f ns on a quiet bank",
+                       p, pm_command_ns, quiet_ns[p]));
+    end
+    foreach (short_streams[p]) short_streams[p].enabled = 0;
+    #600;
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(port_addr(p, 16'h801), 32'h0, "PM records lost");
+      pm_read(p, chan[p] + 1, 8'hFF);
+    end
+    group("PM_CMD among records");
   endtask
 
   // Every channel's copy of its read epoch, on both sides of every bank,
