@@ -265,15 +265,16 @@ CI_CHECKS := bench-ohp_port bench-redshank_ohp flow early-ohp_port early-redshan
 CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 PLACED_PARTITION = $(BUILD)/ohp_port/8_stitch.def
 
-# The two sign-off runs on the RTL and the partition's flow share no file, so
-# they run side by side, each one's output kept together; the other checks
-# read the flow's results and follow one at a time.
-CI_FIRST := bench-ohp_port bench-redshank_ohp flow
+# The two sign-off runs on the RTL, the partition's flow with its early run,
+# and the top's synthesis with its early run share no file, so they run side
+# by side, each one's output kept together; the other checks read the flow's
+# results and follow one at a time.
+CI_FIRST := bench-ohp_port bench-redshank_ohp flow early-ohp_port early-redshank_ohp
 
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) -k -j3 -Otarget --no-print-directory $(CI_FIRST:%=$(CI_OUT)/%.pass) || true
+	@$(MAKE) -k -j4 -Otarget --no-print-directory $(CI_FIRST:%=$(CI_OUT)/%.pass) || true
 	@$(MAKE) -k -j1 --no-print-directory $(filter-out $(CI_FIRST:%=$(CI_OUT)/%.pass),$(CI_CHECKS:%=$(CI_OUT)/%.pass)) || true
 	@passed=$$(ls $(CI_OUT) | grep -c '\.pass$$'); \
 	  echo "$$passed passed, $$(($(words $(CI_CHECKS)) - passed)) failed"; \
@@ -289,7 +290,7 @@ $(CI_OUT)/flow.pass:
 	$(MAKE) --no-print-directory ci-flow
 	@touch $@
 
-$(CI_OUT)/early-ohp_port.pass:
+$(CI_OUT)/early-ohp_port.pass: | $(CI_OUT)/flow.pass
 	@echo "ci: signoff ohp_port --early on the placed partition"
 	signoff run signoff/ohp_port.toml --early $(PLACED_PARTITION) --out $(BUILD)/signoff-ohp_port-early
 	@touch $@
