@@ -23,9 +23,9 @@ routed port partition of run r21 is in
 Both levels are routed to GDS with no router violation, and hold is met in
 both modes at both corners within the hold-cell budgets. The port partition
 `ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
-`make` in r40 and again in r44, and signed off again in r44 on the current
-testbench, commit cf59336). The top is **not signed off**: its sign-off run ends
-OPEN (r40 to r44), and every open item
+`make` in r40 and again in r44, and signed off again in r45 on the current
+testbench, commit 9ce1720). The top is **not signed off**: its sign-off run ends
+OPEN (r40 to r45, the last on the same commit), and every open item
 stands, with its figure, in [signoff/pending](signoff/pending). The main
 ones:
 
@@ -44,11 +44,11 @@ run again on the layouts rebuilt in r44).
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r44 sign-off | e8152db |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r44 sign-off | e8152db |
-| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r44 sign-off | cf59336 |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r45 sign-off | 9ce1720 |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r45 sign-off | 9ce1720 |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r45 sign-off | 9ce1720 |
 | Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +5 ps | r40 flat timing | c3b8352 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r44 sign-off | e8152db |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r45 sign-off | 9ce1720 |
 | Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 42.1 ps; `reg_clk` 47.0 ps; `scan_clk` in shift, flat, 93.2 ps | r21, r40 | c3b8352 |
 | Insertion delay | 600 ps | partition 216.6 ps; port clocks flat 344.4 ps; `reg_clk` 580.9 ps; `scan_clk` flat 581.3 ps | r21, r40 | c3b8352 |
 | Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
@@ -57,9 +57,9 @@ run again on the layouts rebuilt in r44).
 | Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
 | Plain channels | 12 um | 5.04 um | r40 | c3b8352 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r40 | c3b8352 |
-| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r44 sign-off | cf59336 |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r44 sign-off | e8152db |
-| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r44 sign-off | e8152db |
+| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r45 sign-off | 9ce1720 |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r45 sign-off | 9ce1720 |
+| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r45 sign-off | 9ce1720 |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
 | Cells, top's own logic | about 16,000 | 22,442 synthesised, 39,523 routed | r40 sign-off | c3b8352 |
 
@@ -74,11 +74,11 @@ that rests on their timing is an estimate.
 The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
 the partition (99.5% and 99.5% at the top), and catches 30 of 30 and 19 of
 20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
-(r44 sign-off, the partition on commit cf59336 and the top on e8152db; CI on
-cf59336 gives the top the same figures). Coverage is part of CI. Two more draws of mutants, run as
-probes of the bench (r44), catch 28 of 30 and 19 of 20 (second draw) and 29
-of 30 and 19 of 20 (third, on commit cf59336) on the partition, and 29 of 30
-and 20 of 20 at the top in both (on e8152db).
+(r45 sign-off, both levels on commit 9ce1720). Coverage is part of CI. Two
+more draws of mutants, run as probes of the bench, catch 28 of 30 and 19 of
+20 (second draw) and 29 of 30 and 19 of 20 (third) on the partition (r44, on
+commit cf59336), and 29 of 30 and 20 of 20 (second) and 30 of 30 and 20 of
+20 (third) at the top (r45, on 9ce1720).
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -86,18 +86,18 @@ commit.
 
 ### Known weaknesses
 
-- Two mutants of sign-off's draw survive (r44, as in r41), neither visible
+- Two mutants of sign-off's draw survive (r45, as in r41), neither visible
   in RTL simulation: `reg_xing` raised inverted (it only reorders two
   synchronisers that resolve together), and the `rx_idle` term of
   `reg_access` (the top toggles its request only after the acknowledge, so
   the decode cycle never sees it change).
-- Other draws (`--seed 2` and `--seed 3`, r44) leave one survivor at the
-  top in each, and three and two on the partition. At the top: a PM slice's
-  lane sending with `~cmd_ready` stuck at 1, equivalent by reasoning (a
-  command never waits while lanes are sent), and a PM slice's backlog
-  synchroniser stuck at 1, which only puts records before a waiting
-  `PM_CMD`; the bench accepts a record that meets a read on either side of
-  it and checks no service order. On the partition, second draw: a clock
+- Other draws (`--seed 2` and `--seed 3`) leave one survivor at the top in
+  the second (r45), and three and two on the partition (r44). At the top: a
+  PM slice's lane sending with `~cmd_ready` stuck at 1, equivalent by
+  reasoning (a command never waits while lanes are sent). A PM slice's
+  backlog synchroniser stuck at 1 (third draw), which puts records before a
+  waiting `PM_CMD`, is caught since commit acf5640 by a bound on the
+  command's time among records in `pm_second`. On the partition, second draw: a clock
   gate held open in front of registers that the memory takes only with
   their write enable, and the channel of a cell taken from its last word
   instead of its first (both equivalent by reasoning), and the datapath's
@@ -111,6 +111,7 @@ commit.
   cuts off, is caught since commit cf59336 by a lower bound on the cut
   count. None of the equivalences was proved formally. The survivors and
   the reasons are in
+  [runs/r45-bench-compile.rst](runs/r45-bench-compile.rst),
   [runs/r44-epoch-sweep.rst](runs/r44-epoch-sweep.rst),
   [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst) and
   [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
@@ -172,17 +173,17 @@ levels, the flow of `ohp_port` through scan stitching with its equivalence
 check, `signoff run --early` on both levels, the floorplan and scan check,
 and the project's own short checks (scan shift, reset, counter saturation,
 backward-table capture), each beside a bad input that must fail. The two
-sign-off runs and the partition's flow run side by side, and the rest one at
-a time. In a fresh clone with an empty HOME it passed in 30.5 minutes at
-commit cf59336, run beside a whole sign-off run of the partition (and the
-end of the top's), and in 19
-minutes alone at commit fa2ea3d; most of it is the top's mutant check. The
-20 minutes we aim at were met only alone, and not measured alone with the
-current bench. The bench's twelve runs take 43 s together on the RTL
-on an idle machine (r44; 52 s in sign-off's bench check beside a layout
-build), over the 40 s above which sign-off notes that its gate-level and
-mutant checks slow down; `pm_epoch` (6.4 s, with the read-epoch sweep) and
-`source_write` (5.9 s) are the longest. The check passes with that note.
+sign-off runs on the RTL, the partition's flow with its early run and the
+top's synthesis with its early run go side by side, and the rest one at a
+time. In a fresh clone with an empty HOME it passed 15 of 15 checks in 14.75
+minutes alone at commit 9ce1720 (r45), within the 20 we aim at; most of it
+is the top's mutant check. Each test of the bench runs in an initial block
+of its own, which cut the bench's compile from 12 minutes to one (r45). The
+bench's twelve runs took 45 s together in the top's sign-off run of r45 (61
+s in the partition's, with two mutant probes beside it; 43 s on an idle
+machine in r44, before `pm_second` grew by its last check), over the 40 s
+above which sign-off notes that its gate-level and mutant checks slow down.
+The check passes with that note.
 
 `make ohp_port-route ohp_port-views` builds the partition to GDS and its
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
