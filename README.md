@@ -115,6 +115,12 @@ commit.
   [runs/r44-epoch-sweep.rst](runs/r44-epoch-sweep.rst),
   [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst) and
   [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
+- Short frames, the bench's device that puts a whole frame in one cell,
+  carry no STAT or BDI changes in any check. With changes there, two PM
+  reads differed from the model on defect-second bits of levels 5 and 6,
+  whose overhead is in row 1, in the same cell as row 2 in a short frame
+  (r45). A real frame never puts the two rows in one cell; which side
+  handles that cell differently was not found.
 - The bench leaves three places of the RTL unreached (r44, as in r41): the unused
   encodings of `eg_source`'s access state, and the saturation of the 16-bit
   lost-record count of `pm_queue` and of the 17-bit PM counts of
