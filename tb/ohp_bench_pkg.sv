@@ -457,7 +457,8 @@ package ohp_bench_pkg;
           if (clones[i].bwd_out.size() == 0 || clones[i].bwd_out[0].word != clones[0].bwd_out[0].word) agree = 0;
         if (!agree) break;
         bwd_table.write(clones[0].bwd_out[0].chan, clones[0].bwd_out[0].word, clones[0].bwd_out[0].time_ns,
-                    clones[0].bwd_out[0].time_ns + bwd_write_late_ns, maybe);
+                        clones[0].bwd_out[0].time_ns + bwd_write_late_ns, maybe,
+                        clones[0].bwd_out[0].time_ns + bwd_write_cycles * period);
         foreach (clones[i]) void'(clones[i].bwd_out.pop_front());
       end
       forever begin

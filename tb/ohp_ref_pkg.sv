@@ -14,6 +14,17 @@ package ohp_ref_pkg;
   realtime bwd_write_late_ns = 40.0;
   realtime bwd_read_before_ns = 4.0;
   realtime bwd_read_after_ns = 16.0;
+
+  // This implementation's cycles, which the backward-table sweep holds it to:
+  // a row 2 word's write lands on the rx edge 9 cycles after the word enters,
+  // and egress reads the table on the tx edges 2, 4 and 6 cycles after word 0
+  // of the cell enters. The accepted word is read 1 when reads 1 and 2 agree
+  // and read 3 otherwise, which is the word as it stood at read 2; a write
+  // within 250 ps of that edge may give either word (the macro model's window,
+  // with 50 ps to spare).
+  int      bwd_write_cycles = 9;
+  int      bwd_second_read_cycles = 4;
+  realtime bwd_edge_ns = 0.3;
   realtime pm_delay_min_ns = 4.0;
   realtime pm_delay_max_ns = 600.0;
   realtime pm_clear_ns = 1100.0;
@@ -192,19 +203,25 @@ package ohp_ref_pkg;
     logic [63:0] word;
     realtime early_ns;
     realtime late_ns;
+    realtime edge_ns;   // the write's own edge, or 0 where it is not known
     bit optional;
   endclass
 
   class ohp_bwd_table;
     ohp_bwd_entry history [128][$];
+    // Where set above 0, the tx period: egress is then held to the word as it
+    // stood at its second read, for writes whose edge is known.
+    realtime exact_period_ns = 0.0;
 
-    function void write(int chan, logic [63:0] word, realtime early_ns, realtime late_ns, bit optional);
+    function void write(int chan, logic [63:0] word, realtime early_ns, realtime late_ns, bit optional,
+                        realtime edge_ns = 0.0);
       ohp_bwd_entry e;
       int keep;
       e = new();
       e.word = word;
       e.early_ns = early_ns;
       e.late_ns = late_ns;
+      e.edge_ns = edge_ns;
       e.optional = optional;
       history[chan].push_back(e);
       // older words can no longer be read once a later one has surely landed
@@ -233,6 +250,25 @@ package ohp_ref_pkg;
         if (!history[chan][i].optional && history[chan][i].late_ns < lo) first = i;
       for (int i = first; i < history[chan].size(); i++)
         if (history[chan][i].early_ns <= hi) words.push_back(history[chan][i].word);
+    endfunction
+
+    // words that egress may take from a cell whose second read falls at
+    // read_ns: a write with a known edge counts within bwd_edge_ns of it, any
+    // other within its whole window
+    function void exact_candidates(int chan, realtime read_ns, ref logic [63:0] words[$]);
+      int first;
+      realtime lo;
+      realtime hi;
+      words.delete();
+      first = 0;
+      for (int i = 0; i < history[chan].size(); i++) begin
+        hi = history[chan][i].edge_ns > 0.0 ? history[chan][i].edge_ns + bwd_edge_ns : history[chan][i].late_ns;
+        if (!history[chan][i].optional && hi < read_ns) first = i;
+      end
+      for (int i = first; i < history[chan].size(); i++) begin
+        lo = history[chan][i].edge_ns > 0.0 ? history[chan][i].edge_ns - bwd_edge_ns : history[chan][i].early_ns;
+        if (lo <= read_ns) words.push_back(history[chan][i].word);
+      end
     endfunction
 
     function logic [63:0] latest(int chan);
@@ -657,7 +693,10 @@ package ohp_ref_pkg;
 
       has_alternative = 0;
       if (is_overhead(w) && row_inserted(cell_config, w.row)) begin
-        bwd_table.candidates(cell_chan, cell_time - bwd_read_before_ns, cell_time + bwd_read_after_ns, words);
+        if (bwd_table.exact_period_ns > 0.0)
+          bwd_table.exact_candidates(cell_chan, cell_time + bwd_second_read_cycles * bwd_table.exact_period_ns, words);
+        else
+          bwd_table.candidates(cell_chan, cell_time - bwd_read_before_ns, cell_time + bwd_read_after_ns, words);
         found = 0;
         for (int i = words.size() - 1; i >= 0; i--) begin
           trial = s;

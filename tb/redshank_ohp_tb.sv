@@ -1638,6 +1638,7 @@ module redshank_ohp_tb;
     realtime next_row2;
     int target_port;
     int reads;
+    int rx_start;
 
     // Every clock stops and starts again together, so rx and tx edges meet
     // on ports 0 and 1, whose tx runs at the rx rate from here.
@@ -1653,11 +1654,17 @@ module redshank_ohp_tb;
       chan[p] = 40 + p;
       policy = random_policy(300, 300, 500, 700);
       policy.multi_bit = 1;
-      rx_streams[p] = stream(chan[p], (956 * 2 - 40 - 5 * p - 239 * (p % 4) - 120 * (p / 4) - (p == 1)) % 956, policy,
-                             0);
+      rx_start = (956 * 2 - 40 - 5 * p - 239 * (p % 4) - 120 * (p / 4) - (p == 1)) % 956;
+      rx_streams[p] = stream(chan[p], rx_start, policy, 0);
       rxd[p].pattern = '{rx_streams[p]};
       sink_config_write(p, chan[p], sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
-      tx_streams[p] = stream((p < 4) ? chan[p] : chan[p] + 20, rng.below(956), null, 0);
+      // On ports 0 to 3 the egress frame runs 8 words behind the ingress frame
+      // (12 on port 1), which puts the egress cell of row 2's overhead in the
+      // slot of the write: in every second frame the write then meets read 3
+      // on port 0 and read 2 on port 1, and on ports 2 and 3 it moves across
+      // the reads. Elsewhere where egress starts doesn't matter.
+      tx_streams[p] = stream((p < 4) ? chan[p] : chan[p] + 20,
+                             (p < 4) ? (rx_start + 956 - ((p == 1) ? 12 : 8)) % 956 : rng.below(956), null, 0);
       txd[p].pattern = '{tx_streams[p]};
       source_config_write(p, tx_streams[p].chan, source_cfg(7'h7F, 21'(rng.next()), 6'(rng.next())));
     end
@@ -1668,6 +1675,11 @@ module redshank_ohp_tb;
       rx_streams[p].enabled = 1;
       tx_streams[p].enabled = 1;
     end
+
+    // Egress is held to the word as it stood at its second read (the model's
+    // exact_candidates), so a read compare that takes read 3 when reads 1 and
+    // 2 agree shows wherever the write fell between reads 2 and 3.
+    for (int p = 0; p < 8; p++) bwd[p].exact_period_ns = txc[p].period;
 
     // Register reads of every port in turn, whose row 2 words lie an eighth
     // of a frame apart. A request 12 to 14 ns before the row 2 word puts the
@@ -1690,6 +1702,7 @@ module redshank_ohp_tb;
     for (int p = 0; p < 8; p++) begin
       rx_streams[p].enabled = 0;
       tx_streams[p].enabled = 0;
+      bwd[p].exact_period_ns = 0.0;
     end
     group("swept reads");
   endtask
