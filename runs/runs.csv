@@ -102,3 +102,5 @@ r45,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,9ce1720,bench split
 r45,2026-12-22,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,9ce1720,same commit as the partition: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%; 58 min against 84
 r45,2026-12-22,redshank_ohp,mutant probe,,,,,,,,9ce1720,second draw 29/30 and 20/20 (survivor 19 equivalent by reasoning); third draw 30/30 and 20/20 (11 caught by pm_second)
 r45,2026-12-22,both,ci,,,,,,,,9ce1720,make ci in a fresh clone with an empty HOME: 15 of 15 in 885 s alone (1350 s at 8f0bd9b)
+r46,2026-12-22,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,f3fb865,tool rows tried again: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20
+r46,2026-12-22,ohp_port,mutant probe,,,,,,,,afab105,scratch build of the second draw's mutated bench: mutant 14 (second-read gate enable inverted) fails backward_collision with 8 egress mismatches; unmutated passes

@@ -25,7 +25,7 @@ both modes at both corners within the hold-cell budgets. The port partition
 `ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
 `make` in r40 and again in r44, and signed off again in r45 on the current
 testbench, commit 9ce1720). The top is **not signed off**: its sign-off run ends
-OPEN (r40 to r45, the last on the same commit), and every open item
+OPEN (r40 to r46; in r46 on commit f3fb865, the bench of r45), and every open item
 stands, with its figure, in [signoff/pending](signoff/pending). The main
 ones:
 
@@ -100,10 +100,12 @@ commit.
   command's time among records in `pm_second`. On the partition, second draw: a clock
   gate held open in front of registers that the memory takes only with
   their write enable, and the channel of a cell taken from its last word
-  instead of its first (both equivalent by reasoning), and the datapath's
-  second-read gate of the backward table, which shows only when a register
-  read of the table and a datapath read that meets a write share a slot,
-  which no test reaches. Third draw: bit 62 of the backward-table read
+  instead of its first (both equivalent by reasoning). Its third survivor,
+  the datapath's second-read gate of the backward table inverted, which
+  shows only when a register read of the table and a write after read 2
+  share a slot, fails since commit afab105 in a scratch build of that
+  draw's mutated bench: the swept reads now hold egress to the word of its
+  second read (r46); the draw was not run again in sign-off. Third draw: bit 62 of the backward-table read
   register stuck at 0 and the table's write enable stuck at 1, both
   equivalent in function by reasoning (those bits are always written 0, and
   the stuck enable rewrites the last word with the same data). A third
@@ -111,6 +113,7 @@ commit.
   cuts off, is caught since commit cf59336 by a lower bound on the cut
   count. None of the equivalences was proved formally. The survivors and
   the reasons are in
+  [runs/r46-backward-second-read.rst](runs/r46-backward-second-read.rst),
   [runs/r45-bench-compile.rst](runs/r45-bench-compile.rst),
   [runs/r44-epoch-sweep.rst](runs/r44-epoch-sweep.rst),
   [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst) and
