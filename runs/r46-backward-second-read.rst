@@ -100,4 +100,26 @@ overhead met a write. Once placed:
 Sign-off on the new bench
 -------------------------
 
-(filled in below when the runs end)
+On commit afab105, with the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - result
+   * - ``ohp_port``, whole sign-off (``--record``)
+     - SIGNOFF PASS, 26 checks; setup +0.029832 and hold +0.005216 ns;
+       mutants 30 of 30 and 19 of 20 (survivor 98, as in r45); coverage
+       99.426% of lines and 99.286% of branches; bench runs 43 s
+   * - ``redshank_ohp``, ``--only bench,mutants,coverage``
+     - 3 passed; mutants 29 of 30 (survivor 9, as in r45) and 20 of 20;
+       coverage 99.482% and 99.45%; bench runs 61 s (beside the
+       partition's run)
+   * - ``make ci`` in a fresh clone of 213a062, empty HOME
+     - 15 of 15 in 945 s, beside the partition's sign-off run
+
+The second draw (``--seed 2``) was not run again in sign-off in this run;
+mutant 14 is shown caught only by the scratch build above. The top's whole
+sign-off was not run on afab105: its layout, constraints and RTL are those
+of f3fb865, and only the bench, mutant and coverage checks read the
+testbench.

@@ -104,3 +104,6 @@ r45,2026-12-22,redshank_ohp,mutant probe,,,,,,,,9ce1720,second draw 29/30 and 20
 r45,2026-12-22,both,ci,,,,,,,,9ce1720,make ci in a fresh clone with an empty HOME: 15 of 15 in 885 s alone (1350 s at 8f0bd9b)
 r46,2026-12-22,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,f3fb865,tool rows tried again: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20
 r46,2026-12-22,ohp_port,mutant probe,,,,,,,,afab105,scratch build of the second draw's mutated bench: mutant 14 (second-read gate enable inverted) fails backward_collision with 8 egress mismatches; unmutated passes
+r46,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,afab105,backward sweep held to read 2: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20 (survivor 98); coverage 99.43/99.29%
+r46,2026-12-22,redshank_ohp,bench probe,,,,,,,,afab105,--only bench mutants coverage on the new bench: 3 passed; mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%
+r46,2026-12-22,both,ci,,,,,,,,213a062,make ci in a fresh clone with an empty HOME: 15 of 15 in 945 s beside the partition's sign-off run

@@ -23,8 +23,8 @@ routed port partition of run r21 is in
 Both levels are routed to GDS with no router violation, and hold is met in
 both modes at both corners within the hold-cell budgets. The port partition
 `ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
-`make` in r40 and again in r44, and signed off again in r45 on the current
-testbench, commit 9ce1720). The top is **not signed off**: its sign-off run ends
+`make` in r40 and again in r44, and signed off again in r46 on the current
+testbench, commit afab105). The top is **not signed off**: its sign-off run ends
 OPEN (r40 to r46; in r46 on commit f3fb865, the bench of r45), and every open item
 stands, with its figure, in [signoff/pending](signoff/pending). The main
 ones:
@@ -44,11 +44,11 @@ run again on the layouts rebuilt in r44).
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r45 sign-off | 9ce1720 |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r45 sign-off | 9ce1720 |
-| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r45 sign-off | 9ce1720 |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r46 sign-off of `ohp_port` | afab105 |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r46 sign-off of `ohp_port` | afab105 |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r46 sign-off | afab105 |
 | Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +5 ps | r40 flat timing | c3b8352 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r45 sign-off | 9ce1720 |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r46 sign-off | f3fb865 |
 | Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 42.1 ps; `reg_clk` 47.0 ps; `scan_clk` in shift, flat, 93.2 ps | r21, r40 | c3b8352 |
 | Insertion delay | 600 ps | partition 216.6 ps; port clocks flat 344.4 ps; `reg_clk` 580.9 ps; `scan_clk` flat 581.3 ps | r21, r40 | c3b8352 |
 | Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
@@ -57,9 +57,9 @@ run again on the layouts rebuilt in r44).
 | Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
 | Plain channels | 12 um | 5.04 um | r40 | c3b8352 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r40 | c3b8352 |
-| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r45 sign-off | 9ce1720 |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r45 sign-off | 9ce1720 |
-| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r45 sign-off | 9ce1720 |
+| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r46 sign-off | afab105 |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r46 sign-off | f3fb865 |
+| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r46 sign-off | afab105 and f3fb865 |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
 | Cells, top's own logic | about 16,000 | 22,442 synthesised, 39,523 routed | r40 sign-off | c3b8352 |
 
@@ -74,10 +74,12 @@ that rests on their timing is an estimate.
 The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
 the partition (99.5% and 99.5% at the top), and catches 30 of 30 and 19 of
 20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
-(r45 sign-off, both levels on commit 9ce1720). Coverage is part of CI. Two
+(r46 on commit afab105: the partition's sign-off and the top's bench,
+mutant and coverage checks). Coverage is part of CI. Two
 more draws of mutants, run as probes of the bench, catch 28 of 30 and 19 of
 20 (second draw) and 29 of 30 and 19 of 20 (third) on the partition (r44, on
-commit cf59336), and 29 of 30 and 20 of 20 (second) and 30 of 30 and 20 of
+commit cf59336; the second draw's mutant 14 fails the bench of afab105 in a
+scratch build, r46), and 29 of 30 and 20 of 20 (second) and 30 of 30 and 20 of
 20 (third) at the top (r45, on 9ce1720).
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
@@ -185,12 +187,14 @@ backward-table capture), each beside a bad input that must fail. The two
 sign-off runs on the RTL, the partition's flow with its early run and the
 top's synthesis with its early run go side by side, and the rest one at a
 time. In a fresh clone with an empty HOME it passed 15 of 15 checks in 14.75
-minutes alone at commit 9ce1720 (r45), within the 20 we aim at; most of it
-is the top's mutant check. Each test of the bench runs in an initial block
+minutes alone at commit 9ce1720 (r45), and in 15.75 minutes at 213a062
+beside a sign-off run (r46), within the 20 we aim at; most of it is the
+top's mutant check. Each test of the bench runs in an initial block
 of its own, which cut the bench's compile from 12 minutes to one (r45). The
 bench's twelve runs took 45 s together in the top's sign-off run of r45 (61
 s in the partition's, with two mutant probes beside it; 43 s on an idle
-machine in r44, before `pm_second` grew by its last check), over the 40 s
+machine in r44, before `pm_second` grew by its last check; 43 s in the
+partition's run of r46 and 61 s in the top's bench run beside it), over the 40 s
 above which sign-off notes that its gate-level and mutant checks slow down.
 The check passes with that note.
 
