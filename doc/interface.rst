@@ -231,6 +231,12 @@ write and one PM event record:
   near-end errored-block flag in bit ``4L``, the far-end errored-block flag in
   ``4L+1``, the near-end defect in ``4L+2`` and the far-end defect in ``4L+3``.
 
+Note that the sink takes the defects of levels 4 to 6 into the row 2 record
+and word from the filters as row 1 left them only when the row 2 overhead
+word comes at least three words of the channel after the row 1 word. The
+frame order always gives 239 words. A stream that breaks the frame order and
+puts the two words closer carries the defects of the frame before.
+
 Consequent actions
 ~~~~~~~~~~~~~~~~~~
 

@@ -177,8 +177,20 @@ package ohp_bench_pkg;
 
     // One cell per frame: the frame start, both overhead words and the frame
     // end, with a payload word after each. Counters then move once a cell.
+    // The sink reads the row 2 defects of levels 4 to 6 before the row 1
+    // word two words ahead writes them, so this shape carries no STAT or BDI
+    // changes.
     function void shorten();
       short_frame = '{0, 1, 239, 240, 478, 479, 954, 955};
+      short_step = 0;
+      position = 0;
+    endfunction
+
+    // Two cells per frame, rows 0 and 1 in the first and rows 2 and 3 in the
+    // second. Row 2 overhead comes four words after row 1, and the sink
+    // needs three, so STAT and BDI may change.
+    function void shorten_to_two_cells();
+      short_frame = '{0, 1, 2, 3, 239, 240, 241, 242, 478, 479, 480, 481, 952, 953, 954, 955};
       short_step = 0;
       position = 0;
     endfunction

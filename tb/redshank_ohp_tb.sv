@@ -2005,14 +2005,15 @@ module redshank_ohp_tb;
     // bank holds more than 8, so records on both ports of every bank, one
     // every 24 ns a port, may delay the command by one bank slot (8 ns) and
     // one reg_clk cycle of phase at most. Each port's command on a quiet
-    // bank gives the time to compare with. The short frames change no STAT
-    // or BDI, because rows 1 and 2 share their one cell, which no real frame
-    // does, and with changes the model and the RTL differed on levels 5 and 6.
+    // bank gives the time to compare with. The short frames take two cells
+    // each, so rows 1 and 2 fall in different cells and STAT and BDI change
+    // as in the full frames. Two slots in every three keep one record every
+    // 24 ns.
     foreach (rx_streams[p]) rx_streams[p].enabled = 0;
     for (int p = 0; p < 8; p++) begin
-      short_streams[p] = stream(chan[p] + 1, 0, random_policy(0, 0, 500, 300), 0);
-      short_streams[p].shorten();
-      rxd[p].pattern = '{short_streams[p], rx_filler[p], rx_filler[p]};
+      short_streams[p] = stream(chan[p] + 1, 0, random_policy(100, 100, 500, 300), 0);
+      short_streams[p].shorten_to_two_cells();
+      rxd[p].pattern = '{short_streams[p], short_streams[p], rx_filler[p]};
       sink_config_write(p, chan[p] + 1, sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
     end
     #600;
