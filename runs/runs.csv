@@ -107,3 +107,11 @@ r46,2026-12-22,ohp_port,mutant probe,,,,,,,,afab105,scratch build of the second 
 r46,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,afab105,backward sweep held to read 2: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20 (survivor 98); coverage 99.43/99.29%
 r46,2026-12-22,redshank_ohp,bench probe,,,,,,,,afab105,--only bench mutants coverage on the new bench: 3 passed; mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%
 r46,2026-12-22,both,ci,,,,,,,,213a062,make ci in a fresh clone with an empty HOME: 15 of 15 in 945 s beside the partition's sign-off run
+r47,2026-12-22,both,rebuild,,,,,,,,4883120,make ohp_port-route ohp_port-views redshank_ohp-route redshank_ohp-views on a new machine: final figures equal r21 and r40 (setup 0.012 and 0.187 ns; 20926 and 39523 cells; no router violation)
+r47,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,4883120,SIGNOFF PASS (26 checks) on the rebuilt layout; mutants 30/30 and 19/20 (survivor 98)
+r47,2026-12-22,ohp_port,mutant probe,,,,,,,,4883120,--only bench mutants --seed 2: 29/30 and 19/20 (survivors 4 and 103); survivor 14 of r44 caught
+r47,2026-12-22,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,4883120,tool rows tried again: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20; 31 minutes
+r47,2026-12-22,both,own checks,0.119,,0.005,,,,,4883120,make own-checks on the rebuilt layouts: every check passed and every bad input failed; flat timing setup +0.119 and hold +0.005 ns
+r47,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,d348d5f,pm_second's short frames in two cells with STAT and BDI changes: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20 (survivor 98)
+r47,2026-12-22,both,ci,,,,,,,,d348d5f,make ci in a fresh clone with an empty HOME: 15 of 15 in 557 s beside the top's sign-off run
+r47,2026-12-22,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,d348d5f,tool rows tried again on the new bench: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%

@@ -23,9 +23,9 @@ routed port partition of run r21 is in
 Both levels are routed to GDS with no router violation, and hold is met in
 both modes at both corners within the hold-cell budgets. The port partition
 `ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
-`make` in r40 and again in r44, and signed off again in r46 on the current
-testbench, commit afab105). The top is **not signed off**: its sign-off run ends
-OPEN (r40 to r46; in r46 on commit f3fb865, the bench of r45), and every open item
+`make` in r40, r44 and r47, and signed off again in r47 on the current
+testbench, commit d348d5f). The top is **not signed off**: its sign-off run ends
+OPEN (r40 to r47; in r47 on commit d348d5f), and every open item
 stands, with its figure, in [signoff/pending](signoff/pending). The main
 ones:
 
@@ -40,15 +40,15 @@ ones:
   twice the specification's planned counts.
 
 Every own check of both levels passes on r21 and r40 (`make own-checks`,
-run again on the layouts rebuilt in r44).
+run again on the layouts rebuilt in r44 and r47).
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r46 sign-off of `ohp_port` | afab105 |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r46 sign-off of `ohp_port` | afab105 |
-| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r46 sign-off | afab105 |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r47 sign-off of `ohp_port` | d348d5f |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r47 sign-off of `ohp_port` | d348d5f |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r47 sign-off | d348d5f |
 | Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +5 ps | r40 flat timing | c3b8352 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r46 sign-off | f3fb865 |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r47 sign-off | d348d5f |
 | Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 42.1 ps; `reg_clk` 47.0 ps; `scan_clk` in shift, flat, 93.2 ps | r21, r40 | c3b8352 |
 | Insertion delay | 600 ps | partition 216.6 ps; port clocks flat 344.4 ps; `reg_clk` 580.9 ps; `scan_clk` flat 581.3 ps | r21, r40 | c3b8352 |
 | Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
@@ -57,9 +57,9 @@ run again on the layouts rebuilt in r44).
 | Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
 | Plain channels | 12 um | 5.04 um | r40 | c3b8352 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r40 | c3b8352 |
-| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r46 sign-off | afab105 |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r46 sign-off | f3fb865 |
-| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r46 sign-off | afab105 and f3fb865 |
+| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r47 sign-off | d348d5f |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r47 sign-off | d348d5f |
+| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r47 sign-off | d348d5f |
 | Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
 | Cells, top's own logic | about 16,000 | 22,442 synthesised, 39,523 routed | r40 sign-off | c3b8352 |
 
@@ -74,13 +74,11 @@ that rests on their timing is an estimate.
 The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
 the partition (99.5% and 99.5% at the top), and catches 30 of 30 and 19 of
 20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
-(r46 on commit afab105: the partition's sign-off and the top's bench,
-mutant and coverage checks). Coverage is part of CI. Two
-more draws of mutants, run as probes of the bench, catch 28 of 30 and 19 of
-20 (second draw) and 29 of 30 and 19 of 20 (third) on the partition (r44, on
-commit cf59336; the second draw's mutant 14 fails the bench of afab105 in a
-scratch build, r46), and 29 of 30 and 20 of 20 (second) and 30 of 30 and 20 of
-20 (third) at the top (r45, on 9ce1720).
+(r47 on commit d348d5f, both levels' sign-off runs). Coverage is part of
+CI. Two more draws of mutants, run as probes of the bench, catch 29 of 30
+and 19 of 20 (second draw, r47 on 4883120) and 29 of 30 and 19 of 20
+(third, r44 on cf59336) on the partition, and 29 of 30 and 20 of 20
+(second) and 30 of 30 and 20 of 20 (third) at the top (r45, on 9ce1720).
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -88,13 +86,13 @@ commit.
 
 ### Known weaknesses
 
-- Two mutants of sign-off's draw survive (r45, as in r41), neither visible
+- Two mutants of sign-off's draw survive (r47, as in r41), neither visible
   in RTL simulation: `reg_xing` raised inverted (it only reorders two
   synchronisers that resolve together), and the `rx_idle` term of
   `reg_access` (the top toggles its request only after the acknowledge, so
   the decode cycle never sees it change).
 - Other draws (`--seed 2` and `--seed 3`) leave one survivor at the top in
-  the second (r45), and three and two on the partition (r44). At the top: a
+  the second (r45), and two and two on the partition (r47 and r44). At the top: a
   PM slice's lane sending with `~cmd_ready` stuck at 1, equivalent by
   reasoning (a command never waits while lanes are sent). A PM slice's
   backlog synchroniser stuck at 1 (third draw), which puts records before a
@@ -102,12 +100,12 @@ commit.
   command's time among records in `pm_second`. On the partition, second draw: a clock
   gate held open in front of registers that the memory takes only with
   their write enable, and the channel of a cell taken from its last word
-  instead of its first (both equivalent by reasoning). Its third survivor,
-  the datapath's second-read gate of the backward table inverted, which
-  shows only when a register read of the table and a write after read 2
-  share a slot, fails since commit afab105 in a scratch build of that
-  draw's mutated bench: the swept reads now hold egress to the word of its
-  second read (r46); the draw was not run again in sign-off. Third draw: bit 62 of the backward-table read
+  instead of its first (both equivalent by reasoning). Its third survivor
+  of r44, the datapath's second-read gate of the backward table inverted,
+  which shows only when a register read of the table and a write after read
+  2 share a slot, is caught since commit afab105, whose swept reads hold
+  egress to the word of its second read (r46, and in the draw's sign-off
+  run of r47). Third draw: bit 62 of the backward-table read
   register stuck at 0 and the table's write enable stuck at 1, both
   equivalent in function by reasoning (those bits are always written 0, and
   the stuck enable rewrites the last word with the same data). A third
@@ -115,17 +113,19 @@ commit.
   cuts off, is caught since commit cf59336 by a lower bound on the cut
   count. None of the equivalences was proved formally. The survivors and
   the reasons are in
+  [runs/r47-short-frame-stat.rst](runs/r47-short-frame-stat.rst),
   [runs/r46-backward-second-read.rst](runs/r46-backward-second-read.rst),
   [runs/r45-bench-compile.rst](runs/r45-bench-compile.rst),
   [runs/r44-epoch-sweep.rst](runs/r44-epoch-sweep.rst),
   [runs/r42-bench-every-port.rst](runs/r42-bench-every-port.rst) and
   [runs/r41-bench-probes.rst](runs/r41-bench-probes.rst).
-- Short frames, the bench's device that puts a whole frame in one cell,
-  carry no STAT or BDI changes in any check. With changes there, two PM
-  reads differed from the model on defect-second bits of levels 5 and 6,
-  whose overhead is in row 1, in the same cell as row 2 in a short frame
-  (r45). A real frame never puts the two rows in one cell; which side
-  handles that cell differently was not found.
+- The bench's one-cell short frames, used outside `pm_second`, carry no
+  STAT or BDI changes. In them the row 2 overhead word comes two words after
+  row 1's, and the sink takes the row 1 defects of levels 4 to 6 into row 2
+  only from three words on, so the PM record and backward word carry the
+  previous frame's defects there (r47). A legal stream puts the two words 239
+  words apart. `pm_second` uses short frames of two cells, which carry the
+  changes and are checked.
 - The bench leaves three places of the RTL unreached (r44, as in r41): the unused
   encodings of `eg_source`'s access state, and the saturation of the 16-bit
   lost-record count of `pm_queue` and of the 17-bit PM counts of
@@ -149,7 +149,7 @@ commit.
   annotation figure: each is one output of a full adder whose other output
   is used (96 in each partition, 4 at the top, r40). No cell of either level
   is without a load.
-- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40 to r44, at
+- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40 to r47, at
   `u_pm_slice3` from a partition's PM record), where the router's own
   extracted timing read 8 ps.
 - The top's repair on extracted wires asks outputs to hold longer in shift
@@ -186,17 +186,15 @@ and the project's own short checks (scan shift, reset, counter saturation,
 backward-table capture), each beside a bad input that must fail. The two
 sign-off runs on the RTL, the partition's flow with its early run and the
 top's synthesis with its early run go side by side, and the rest one at a
-time. In a fresh clone with an empty HOME it passed 15 of 15 checks in 14.75
-minutes alone at commit 9ce1720 (r45), and in 15.75 minutes at 213a062
-beside a sign-off run (r46), within the 20 we aim at; most of it is the
-top's mutant check. Each test of the bench runs in an initial block
-of its own, which cut the bench's compile from 12 minutes to one (r45). The
-bench's twelve runs took 45 s together in the top's sign-off run of r45 (61
-s in the partition's, with two mutant probes beside it; 43 s on an idle
-machine in r44, before `pm_second` grew by its last check; 43 s in the
-partition's run of r46 and 61 s in the top's bench run beside it), over the 40 s
-above which sign-off notes that its gate-level and mutant checks slow down.
-The check passes with that note.
+time. In a fresh clone with an empty HOME it passed 15 of 15 checks in 9.3
+minutes at commit d348d5f beside the top's sign-off run (r47), and in 14.75
+minutes alone at 9ce1720 on an earlier machine (r45), within the 20 we aim
+at; most of it is the top's mutant check. Each test of the bench runs in an
+initial block of its own, which cut the bench's compile from 12 minutes to
+one (r45). The bench's twelve runs took under 40 s in both levels' sign-off
+runs on d348d5f (r47), where sign-off notes nothing. In r45 and r46 they
+took 43 to 61 s, over the 40 s above which sign-off notes that its
+gate-level and mutant checks slow down, and passed with that note.
 
 `make ohp_port-route ohp_port-views` builds the partition to GDS and its
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
