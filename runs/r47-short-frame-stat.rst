@@ -69,7 +69,9 @@ The one-cell shape stays in the other tests, without STAT or BDI changes.
      - pass at every seed, 4.21 s mean CPU time, 160,443 ingress words checked
 
 The bench's own seed is the ``+seed`` argument, which sign-off does not
-pass, so sign-off runs seed 1 only.
+pass, so sign-off runs seed 1 only. Sign-off's build of the top's bench on
+d348d5f was therefore run by hand at seeds 2 to 9, all twelve tests: the 96
+runs ended with BENCH PASS.
 
 Tool rows tried again
 ---------------------

@@ -115,3 +115,4 @@ r47,2026-12-22,both,own checks,0.119,,0.005,,,,,4883120,make own-checks on the r
 r47,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,d348d5f,pm_second's short frames in two cells with STAT and BDI changes: SIGNOFF PASS (26 checks); mutants 30/30 and 19/20 (survivor 98)
 r47,2026-12-22,both,ci,,,,,,,,d348d5f,make ci in a fresh clone with an empty HOME: 15 of 15 in 557 s beside the top's sign-off run
 r47,2026-12-22,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,d348d5f,tool rows tried again on the new bench: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%
+r47,2026-12-22,both,bench probe,,,,,,,,d348d5f,sign-off build of the bench run by hand at +seed=2 to 9: all 12 tests pass at every seed (96 runs)

@@ -79,6 +79,8 @@ CI. Two more draws of mutants, run as probes of the bench, catch 29 of 30
 and 19 of 20 (second draw, r47 on 4883120) and 29 of 30 and 19 of 20
 (third, r44 on cf59336) on the partition, and 29 of 30 and 20 of 20
 (second) and 30 of 30 and 20 of 20 (third) at the top (r45, on 9ce1720).
+Sign-off runs the bench at its seed 1 only; its twelve tests also pass at
+seeds 2 to 9 (r47, on d348d5f, run by hand).
 
 The RTL is frozen at commit 66f8434, its last change. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
