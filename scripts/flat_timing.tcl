@@ -48,8 +48,36 @@ read_verilog $block_netlist
 read_verilog $top_netlist
 link_design redshank_ohp
 
+# Parasitics: the top's own, then one copy of the partition's for each
+# instance. They come ahead of the SDC, because the SDC picks the register
+# that each port budget counts from (the one nearest the mean clock arrival)
+# when it is read, and sign-off picks it on extracted wires.
+if {$top_spef ne "none"} {
+  read_spef $top_spef
+}
+set copies 0
+foreach inst [get_cells -filter "ref_name == ohp_port"] {
+  read_spef -path [get_full_name $inst] $block_spef
+  incr copies
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/redshank_ohp.$mode.sdc
+
+# the register that each budget counts from, as the SDC's at_mean_arrival
+# picks it on these wires
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
+    continue
+  }
+  set words [at_mean_arrival [get_name $clock]]
+  set at [lsearch $words -reference_pin]
+  if {$at < 0} {
+    puts "FAIL $label: no reference register for [get_name $clock]"
+    exit 1
+  }
+  puts "reference $mode $corner [get_name $clock]: [get_full_name [lindex $words $at+1]]"
+}
 
 # The top's exceptions that end at partition pins end, flat, at the registers
 # behind those pins, so they are given again through the pins, with the
@@ -66,17 +94,6 @@ foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
   }
-}
-
-# Parasitics: the top's own, then one copy of the partition's for each instance
-
-if {$top_spef ne "none"} {
-  read_spef $top_spef
-}
-set copies 0
-foreach inst [get_cells -filter "ref_name == ohp_port"] {
-  read_spef -path [get_full_name $inst] $block_spef
-  incr copies
 }
 
 # every driver annotated, or the figures rest on ideal wires somewhere
