@@ -130,8 +130,8 @@ puts "drivers without parasitics: $unannotated with loads, $dangling without a l
 
 # Slack
 
-proc worst {side} {
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+proc worst {side args} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args] 0]
   if {$path eq {}} {
     return {}
   }
@@ -157,6 +157,26 @@ if {$mode eq "func"} {
     }
   }
   close $dr9
+}
+
+# The port budgets, which sign-off times from the bare clock pin at the top:
+# the framer and fabric ports, and in shift the scan ports
+set outputs {igo* ego*}
+set inputs {igi* egi*}
+if {$mode eq "shift"} {
+  lappend outputs scan_out_*
+  lappend inputs scan_in_*
+}
+foreach {what side direction ports} [list \
+  "output setup" max -to $outputs "output hold" min -to $outputs \
+  "input setup" max -from $inputs "input hold" min -from $inputs] {
+  set found [worst $side $direction [get_ports $ports]]
+  if {$found eq {}} {
+    puts "FAIL $label: no $what path at the ports"
+    exit 1
+  }
+  lassign $found slack from to
+  puts [format "ports %s %s %s: %.3f ns from %s to %s" $mode $corner $what $slack $from $to]
 }
 
 set sides [expr {$corner eq "ss" ? {max min} : {min}}]
