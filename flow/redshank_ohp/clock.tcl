@@ -106,9 +106,11 @@ proc detach_clock_pins {master pin} {
   return $detached
 }
 
-# the leaf net of a built tree, one that drives registers alone, whose driver lies nearest the pin
+# The leaf net of a built tree, one that drives registers alone, whose
+# driver lies nearest the pin. A PM bank's clock pin stands about 45 um from
+# the macro's centre, so the distance counts from the pin itself.
 proc nearest_leaf_net {root pin} {
-  lassign [box_centre [[$pin getInst] getBBox]] px py
+  lassign [box_centre [$pin getBBox]] px py
   set best {}
   set best_distance {}
   set nets [list $root]
