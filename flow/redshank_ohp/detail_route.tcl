@@ -20,7 +20,7 @@ record_closure detail_route 0 [congestion_markers $reports/route_drc.rpt]
 # routed as an ECO: the nets that they cut lose their wires and route again
 global_route -start_incremental
 set_mode shift
-set added [balance_scan_pins [scene_name shift fast] $scan_delay_cell $scan_delay_step $scan_pin_offset 1 {}]
+set added [balance_scan_pins [scene_name shift fast] $scan_delay_cell $scan_delay_step $scan_pin_offset $scan_rx_lead 1 {}]
 set_mode [lindex $modes 0]
 puts "scan_clk delay cells on extracted wires: [llength $added]"
 # A delay cell takes both scan inputs of a mux, which the tree may have fed

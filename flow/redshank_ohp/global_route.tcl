@@ -21,7 +21,7 @@ global_route -start_incremental
 # extracted wires give back (setup.tcl)
 set_mode shift
 set delay_cells [balance_scan_pins [scene_name shift fast] $scan_delay_cell $scan_delay_step \
-  [expr {$scan_pin_offset - $scan_route_shift}] 3 {estimate_parasitics -global_routing}]
+  [expr {$scan_pin_offset - $scan_route_shift}] $scan_rx_lead 3 {estimate_parasitics -global_routing}]
 puts "scan_clk delay cells: [llength $delay_cells]"
 set_mode [lindex $modes 0]
 

@@ -52,14 +52,16 @@ set narrow_hold_ports {}
 # late capture (5% each way) and a reference register up to 20 ps past the
 # mean take about 35 ps off each end, so the clock pins are aimed at 90 ps
 # ahead, which still left outputs failing at 110 (r22), and the crossings into
-# reg_clk's flops gain by it too. The aim is now 104 ps, one delay cell
-# further ahead: a pin balanced at FF by two cells ends 30 ps late at SS,
-# where the cells take 1.8 times as long, and its partition's rx leaves then
-# spread 106 ps from the earliest memory clock pins (r48). On the global
-# routes reg_clk's leaves arrive about 75 ps later at FF than on extracted
-# wires (r21), so global route sets the trunk 70 ps further ahead, and the
-# detailed route sets it again on extracted wires.
+# reg_clk's flops gain by it too. The partition's rx tree is 17 ps longer than
+# its tx tree at FF (121 and 104 ps on average, about 30 ps apart at SS), so
+# the rx pins are aimed that much further ahead, which keeps the rx leaves and
+# the top's memory clock pins on the tx trees within the 100 ps skew in shift
+# at SS. With both sides aimed alike, scan_clk spread 106 and 104 ps there
+# (r48). On the global routes reg_clk's leaves arrive about 75 ps later at FF
+# than on extracted wires (r21), so global route sets the trunk 70 ps further
+# ahead, and the detailed route sets it again on extracted wires.
 set scan_delay_cell BUFx2_ASAP7_75t_R
 set scan_delay_step 14
-set scan_pin_offset -104
+set scan_pin_offset -90
+set scan_rx_lead 17
 set scan_route_shift 70

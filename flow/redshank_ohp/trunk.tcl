@@ -69,9 +69,10 @@ proc delay_scan_input {mux master} {
 
 # Delay cells ahead of each port mux until its partition's clock pin comes
 # within a cell's delay of offset_ps of the top's flops (negative: ahead of
-# them), in rounds of measure and insert; refresh brings the parasitics up to
-# date ahead of each measure. Returns the delay cells added.
-proc balance_scan_pins {scene master step_ps offset_ps rounds refresh} {
+# them), an rx pin rx_lead_ps further ahead, in rounds of measure and insert;
+# refresh brings the parasitics up to date ahead of each measure. Returns the
+# delay cells added.
+proc balance_scan_pins {scene master step_ps offset_ps rx_lead_ps rounds refresh} {
   set muxes [port_clock_muxes]
   set added {}
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -80,7 +81,7 @@ proc balance_scan_pins {scene master step_ps offset_ps rounds refresh} {
     foreach {mux side port} $muxes {
       set pin [get_pins [port_clock_pin $side $port]]
       set arrival [pin_clock_arrival $pin $scene]
-      set gap [expr {$target + $offset_ps - $arrival}]
+      set gap [expr {$target + $offset_ps - $arrival - ($side eq "rx" ? $rx_lead_ps : 0)}]
       set cells [expr {int(floor($gap / $step_ps))}]
       puts [format "scan clock pin u_port%d/%s_clk: %.1f ps, top %.1f ps, %d delay cells" $port $side $arrival $target [expr {max($cells, 0)}]]
       for {set i 0} {$i < $cells} {incr i} {
