@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rx_reset",
-      "+test=tx_reset",
+      "+test=tx_reset +bwt_window_ps=900",
       "+test=reg_reset",
       "+test=registers",
       "+test=context_loop",

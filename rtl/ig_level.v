@@ -16,14 +16,14 @@ module ig_level (
   input  wire       tim,
   input  wire [7:0] bip_received,
   input  wire [7:0] status_received,
-  input  wire [7:0] stat_filter,
-  input  wire [2:0] bdi_filter,
+  input  wire [6:0] stat_filter,
+  input  wire [3:0] bdi_filter,
   input  wire [7:0] bip_expected,
   input  wire       bip_check,
 
   // third stage
-  output wire [7:0] stat_filter_next,
-  output wire [2:0] bdi_filter_next,
+  output wire [6:0] stat_filter_next,
+  output wire [3:0] bdi_filter_next,
   output wire [3:0] error_count,
   output wire       near_errored,
   output wire       far_errored,
@@ -35,25 +35,26 @@ module ig_level (
   wire       bdi_received  = status_received[3];
   wire [2:0] stat_received = status_received[2:0];
 
-  // STAT filter
+  // STAT filter: accepted after 3 consecutive equal frames. The filter keeps
+  // the accepted value, the candidate (the last received value) and whether
+  // the candidate was also received in the frame before.
   wire [2:0] stat_accepted  = stat_filter[2:0];
   wire [2:0] stat_candidate = stat_filter[5:3];
-  wire [1:0] stat_count     = stat_filter[7:6];
+  wire       stat_twice     = stat_filter[6];
 
   wire       stat_repeat = (stat_received == stat_candidate);
-  wire [1:0] stat_count_new;
-  assign stat_count_new = !stat_repeat ? 2'd1 :
-                          (stat_count == 2'd3) ? 2'd3 : stat_count + 2'd1;
-  wire [2:0] stat_accepted_new = (stat_count_new == 2'd3) ? stat_received : stat_accepted;
+  wire [2:0] stat_accepted_new = (stat_repeat & stat_twice) ? stat_received : stat_accepted;
 
-  // BDI filter
+  // BDI filter: the received bit is accepted when it differs from the
+  // accepted one in 5 consecutive frames. The filter keeps the accepted bit
+  // and the count of consecutive differing frames before this one (0 to 4).
   wire       bdi_accepted = bdi_filter[0];
-  wire [1:0] bdi_count    = bdi_filter[2:1];
+  wire [2:0] bdi_count    = bdi_filter[3:1];
 
   wire       bdi_differs = (bdi_received != bdi_accepted);
-  wire       bdi_take    = bdi_differs & (bdi_count == 2'd2);
-  wire [1:0] bdi_count_new;
-  assign bdi_count_new = (!bdi_differs || bdi_take) ? 2'd0 : bdi_count + 2'd1;
+  wire       bdi_take    = bdi_differs & (bdi_count == 3'd4);
+  wire [2:0] bdi_count_new;
+  assign bdi_count_new = (!bdi_differs || bdi_take) ? 3'd0 : bdi_count + 3'd1;
   wire       bdi_accepted_new = bdi_take ? bdi_received : bdi_accepted;
 
   // far-end errored block
@@ -71,8 +72,8 @@ module ig_level (
   );
 
   reg       active_first;
-  reg [7:0] stat_first;
-  reg [2:0] bdi_first;
+  reg [6:0] stat_first;
+  reg [3:0] bdi_first;
   reg [7:0] bip_difference;
   reg       check_first;
   reg       far_errored_first;
@@ -85,7 +86,7 @@ module ig_level (
   end
 
   always @(posedge gclk_first) begin
-    stat_first        <= {stat_count_new, stat_received, stat_accepted_new};
+    stat_first        <= {stat_repeat, stat_received, stat_accepted_new};
     bdi_first         <= {bdi_count_new, bdi_accepted_new};
     bip_difference    <= bip_received ^ bip_expected;
     check_first       <= monitor & bip_check;
@@ -119,8 +120,8 @@ module ig_level (
     .gclk   (gclk_second)
   );
 
-  reg [7:0] stat_second;
-  reg [2:0] bdi_second;
+  reg [6:0] stat_second;
+  reg [3:0] bdi_second;
   reg [3:0] count_second;
   reg       far_errored_second;
   reg       near_defect_second;

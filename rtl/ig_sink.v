@@ -81,13 +81,13 @@ module ig_sink #(
   localparam integer REPL_PREV1 = 27;
   localparam integer REPL_PREV2 = 28;
   localparam integer STAT_BASE  = 29;
-  localparam integer BDI_BASE   = 85;
+  localparam integer BDI_BASE   = 78;
   localparam integer BEI_ROW1   = 106;
   localparam integer FEBE_ROW1  = 118;
   localparam integer SEQ        = 121;
 
-  localparam [7:0] STAT_FILTER_INIT = 8'b00_001_001;
-  localparam [122:0] STATE_INIT = {{38{1'b0}},
+  localparam [6:0] STAT_FILTER_INIT = 7'b0_001_001;
+  localparam [122:0] STATE_INIT = {{45{1'b0}},
                                    {7{STAT_FILTER_INIT}},
                                    {29{1'b0}}};
 
@@ -128,14 +128,25 @@ module ig_sink #(
     in_data <= igi_data;
   end
 
-  // clear after reset
+  // Clear after reset. The clear waits 8 cycles after the reset ends, so that
+  // its write of a backward-table word comes at least 8 cycles after the
+  // datapath's last write of that word, then writes the 128 words in turn.
+  reg       clear_started;
+  reg [2:0] clear_wait;
   reg       clearing_done;
   reg [6:0] clear_count;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      clear_started <= 1'b0;
+      clear_wait    <= 3'd0;
       clearing_done <= 1'b0;
       clear_count   <= 7'd0;
+    end else if (!clear_started) begin
+      clear_wait <= clear_wait + 3'd1;
+      if (clear_wait == 3'd7) begin
+        clear_started <= 1'b1;
+      end
     end else if (!clearing_done) begin
       clear_count <= clear_count + 7'd1;
       if (clear_count == 7'd127) begin
@@ -143,6 +154,8 @@ module ig_sink #(
       end
     end
   end
+
+  wire clearing = clear_started & ~clearing_done;
 
   assign clear_done = clearing_done;
 
@@ -349,9 +362,9 @@ module ig_sink #(
     for (l = 0; l < 7; l = l + 1) begin
       if (cfg_monitor[l] && cfg_action[l] &&
           (cfg_tim[l] ||
-           state_capture[STAT_BASE+8*l +: 3] == 3'b110 ||
-           state_capture[STAT_BASE+8*l +: 3] == 3'b101 ||
-           (l != 0 && state_capture[STAT_BASE+8*l +: 3] == 3'b000))) begin
+           state_capture[STAT_BASE+7*l +: 3] == 3'b110 ||
+           state_capture[STAT_BASE+7*l +: 3] == 3'b101 ||
+           (l != 0 && state_capture[STAT_BASE+7*l +: 3] == 3'b000))) begin
         repl_level = 1'b1;
       end
     end
@@ -467,8 +480,8 @@ module ig_sink #(
   wire [122:29] level_read = level_from_capture ? state_capture[122:29] : level_state;
 
   // level engines
-  wire [8*ENGINES-1:0] engine_stat;
-  wire [3*ENGINES-1:0] engine_bdi;
+  wire [7*ENGINES-1:0] engine_stat;
+  wire [4*ENGINES-1:0] engine_bdi;
   wire [4*ENGINES-1:0] engine_count;
   wire [ENGINES-1:0]   engine_near_errored;
   wire [ENGINES-1:0]   engine_far_errored;
@@ -504,12 +517,12 @@ module ig_sink #(
         .tim             (row1 ? tim_5[ROW1_LEVEL] : tim_5[ROW2_LEVEL]),
         .bip_received    (row1 ? bip_row1 : bip_row2),
         .status_received (row1 ? status_row1 : status_row2),
-        .stat_filter     (row1 ? level_read[STAT_BASE+8*ROW1_LEVEL +: 8] : level_read[STAT_BASE+8*ROW2_LEVEL +: 8]),
-        .bdi_filter      (row1 ? level_read[BDI_BASE+3*ROW1_LEVEL +: 3] : level_read[BDI_BASE+3*ROW2_LEVEL +: 3]),
+        .stat_filter     (row1 ? level_read[STAT_BASE+7*ROW1_LEVEL +: 7] : level_read[STAT_BASE+7*ROW2_LEVEL +: 7]),
+        .bdi_filter      (row1 ? level_read[BDI_BASE+4*ROW1_LEVEL +: 4] : level_read[BDI_BASE+4*ROW2_LEVEL +: 4]),
         .bip_expected    (frame_base[BIP_PREV2 +: 8]),
         .bip_check       (frame_base[FRAMES +: 2] == 2'd3),
-        .stat_filter_next(engine_stat[8*g +: 8]),
-        .bdi_filter_next (engine_bdi[3*g +: 3]),
+        .stat_filter_next(engine_stat[7*g +: 7]),
+        .bdi_filter_next (engine_bdi[4*g +: 4]),
         .error_count     (engine_count[4*g +: 4]),
         .near_errored    (engine_near_errored[g]),
         .far_errored     (engine_far_errored[g]),
@@ -528,11 +541,11 @@ module ig_sink #(
     for (l = 4; l < 7; l = l + 1) begin
       near_defect_row1[l-4] = monitor_5[l] &
                               (tim_5[l] ||
-                               level_read[STAT_BASE+8*l +: 3] == 3'b111 ||
-                               level_read[STAT_BASE+8*l +: 3] == 3'b110 ||
-                               level_read[STAT_BASE+8*l +: 3] == 3'b101 ||
-                               level_read[STAT_BASE+8*l +: 3] == 3'b000);
-      far_defect_row1[l-4] = monitor_5[l] & level_read[BDI_BASE+3*l];
+                               level_read[STAT_BASE+7*l +: 3] == 3'b111 ||
+                               level_read[STAT_BASE+7*l +: 3] == 3'b110 ||
+                               level_read[STAT_BASE+7*l +: 3] == 3'b101 ||
+                               level_read[STAT_BASE+7*l +: 3] == 3'b000);
+      far_defect_row1[l-4] = monitor_5[l] & level_read[BDI_BASE+4*l];
     end
   end
 
@@ -568,8 +581,8 @@ module ig_sink #(
     level_next = level_base;
     if (process_row1) begin
       for (l = 4; l < 7; l = l + 1) begin
-        level_next[STAT_BASE+8*l +: 8]     = engine_stat[8*(l%ENGINES) +: 8];
-        level_next[BDI_BASE+3*l +: 3]      = engine_bdi[3*(l%ENGINES) +: 3];
+        level_next[STAT_BASE+7*l +: 7]     = engine_stat[7*(l%ENGINES) +: 7];
+        level_next[BDI_BASE+4*l +: 4]      = engine_bdi[4*(l%ENGINES) +: 4];
         level_next[BEI_ROW1+4*(l-4) +: 4]  = engine_count[4*(l%ENGINES) +: 4];
         level_next[FEBE_ROW1+(l-4)]        = engine_far_errored[l%ENGINES];
       end
@@ -577,8 +590,8 @@ module ig_sink #(
     seq_next = level_base[SEQ +: 2] + 2'd1;
     if (process_row2) begin
       for (l = 0; l < 4; l = l + 1) begin
-        level_next[STAT_BASE+8*l +: 8] = engine_stat[8*l +: 8];
-        level_next[BDI_BASE+3*l +: 3]  = engine_bdi[3*l +: 3];
+        level_next[STAT_BASE+7*l +: 7] = engine_stat[7*l +: 7];
+        level_next[BDI_BASE+4*l +: 4]  = engine_bdi[4*l +: 4];
       end
       level_next[SEQ +: 2] = seq_next;
     end
@@ -667,13 +680,13 @@ module ig_sink #(
     if (!rst_n) begin
       bwt_wen_q <= 1'b0;
     end else begin
-      bwt_wen_q <= ~clearing_done | process_row2;
+      bwt_wen_q <= clearing | process_row2;
     end
   end
 
   clk_gate u_gate_backward (
     .clk    (clk),
-    .enable (~rst_n | ~clearing_done | process_row2),
+    .enable (~rst_n | clearing | process_row2),
     .scan_en(scan_en),
     .gclk   (gclk_backward)
   );
@@ -682,7 +695,7 @@ module ig_sink #(
     if (!rst_n) begin
       bwt_waddr_q <= 7'd0;
       bwt_wdata_q <= 64'd0;
-    end else if (!clearing_done) begin
+    end else if (clearing) begin
       bwt_waddr_q <= clear_count;
       bwt_wdata_q <= 64'd0;
     end else begin
@@ -749,7 +762,7 @@ module ig_sink #(
       skc_ce_q   <= 1'b0;
       skc_we_q   <= 1'b0;
       skc_addr_q <= 8'd0;
-    end else if (!clearing_done) begin
+    end else if (clearing) begin
       skc_ce_q   <= 1'b1;
       skc_we_q   <= 1'b1;
       skc_addr_q <= {clear_count, 1'b1};
@@ -780,7 +793,7 @@ module ig_sink #(
 
   clk_gate u_gate_wdata (
     .clk    (clk),
-    .enable (~rst_n | ~clearing_done | commit | (register_go & rxm_wr)),
+    .enable (~rst_n | clearing | commit | (register_go & rxm_wr)),
     .scan_en(scan_en),
     .gclk   (gclk_wdata)
   );
@@ -788,7 +801,7 @@ module ig_sink #(
   always @(posedge gclk_wdata) begin
     if (!rst_n) begin
       skc_wdata_q <= 128'd0;
-    end else if (!clearing_done) begin
+    end else if (clearing) begin
       skc_wdata_q <= {5'd0, STATE_INIT};
     end else if (commit) begin
       skc_wdata_q <= {5'd0, level_state, frame_final};

@@ -133,6 +133,24 @@ package ohp_bench_pkg;
     endfunction
   endclass
 
+  // BDI on every level in the listed frames, and 0 in the others
+  class ohp_bdi_policy extends ohp_oh_policy;
+    int bdi_frames [$];
+
+    function new(ohp_rng rng);
+      super.new(rng);
+    endfunction
+
+    virtual function void new_frame(int frame, ref logic [2:0] stat[7], ref bit bdi[7],
+                                    ref logic [3:0] bei[7], ref logic [7:0] bip_error[7]);
+      bit set;
+      super.new_frame(frame, stat, bdi, bei, bip_error);
+      set = 0;
+      foreach (bdi_frames[i]) if (bdi_frames[i] == frame) set = 1;
+      for (int level = 0; level < LEVELS; level++) bdi[level] = set;
+    endfunction
+  endclass
+
   // One channel's ODU stream in frame order
 
   class ohp_channel_stream;
@@ -191,6 +209,15 @@ package ohp_bench_pkg;
     // needs three, so STAT and BDI may change.
     function void shorten_to_two_cells();
       short_frame = '{0, 1, 2, 3, 239, 240, 241, 242, 478, 479, 480, 481, 952, 953, 954, 955};
+      short_step = 0;
+      position = 0;
+    endfunction
+
+    // Thirteen words per frame, so that the row 2 word moves on 5 words in
+    // its cell with each frame and takes each of the 8 offsets in turn. Row 2
+    // overhead comes four words after row 1, as in the two-cell frames.
+    function void shorten_to_thirteen_words();
+      short_frame = '{0, 1, 2, 3, 239, 240, 241, 242, 478, 479, 480, 954, 955};
       short_step = 0;
       position = 0;
     endfunction
@@ -520,7 +547,7 @@ package ohp_bench_pkg;
         if (!in_reset && released < reset_seen && t >= resets.release_ns[reset_seen - 1]) begin
           released = reset_seen;
           release_time = resets.release_ns[released - 1];
-          foreach (clones[i]) clones[i].release_reset(release_time + 108.0 * period);
+          foreach (clones[i]) clones[i].release_reset(release_time + 116.0 * period);
           bwd_table.clear_all(release_time, release_time + 200.0 * period);
           versions.reset_all(sink_initial(), release_time + 200.0 * period);
           pass_cells.clear(resets.assert_ns[released - 1], release_time + 4.0 * period);

@@ -20,8 +20,9 @@ package ohp_ref_pkg;
   // and egress reads the table on the tx edges 2, 4 and 6 cycles after word 0
   // of the cell enters. The accepted word is read 1 when reads 1 and 2 agree
   // and read 3 otherwise, which is the word as it stood at read 2; a write
-  // within 250 ps of that edge may give either word (the macro model's window,
-  // with 50 ps to spare).
+  // within the macro model's window of that edge may give either word.
+  // bwd_edge_ns is that window with 50 ps to spare, 0.3 ns for the 250 ps
+  // window, and the bench sets it from +bwt_window_ps as the model does.
   int      bwd_write_cycles = 9;
   int      bwd_second_read_cycles = 4;
   realtime bwd_edge_ns = 0.3;
@@ -46,8 +47,8 @@ package ohp_ref_pkg;
     logic [1:0]  seq;
     logic [2:0]  febe_row1;
     logic [11:0] bei_row1;
-    logic [20:0] bdi_filter;
-    logic [55:0] stat_filter;
+    logic [27:0] bdi_filter;
+    logic [48:0] stat_filter;
     logic        repl_prev2;
     logic        repl_prev1;
     logic        repl;
@@ -140,14 +141,14 @@ package ohp_ref_pkg;
   function automatic sink_state_t sink_initial();
     sink_state_t s;
     s = '0;
-    for (int level = 0; level < LEVELS; level++) s.stat_filter[8 * level +: 8] = 8'b00_001_001;
+    for (int level = 0; level < LEVELS; level++) s.stat_filter[7 * level +: 7] = 7'b0_001_001;
     return s;
   endfunction
 
   function automatic bit near_end_defect(sink_state_t s, logic [127:0] cfg, int level, bit with_ais);
     logic [2:0] accepted;
     if (!cfg[4 * level]) return 0;
-    accepted = s.stat_filter[8 * level +: 3];
+    accepted = s.stat_filter[7 * level +: 3];
     if (with_ais && accepted == 3'b111) return 1;
     if (accepted == 3'b110 || accepted == 3'b101) return 1;
     if (level != 0 && accepted == 3'b000) return 1;
@@ -155,7 +156,7 @@ package ohp_ref_pkg;
   endfunction
 
   function automatic bit far_end_defect(sink_state_t s, logic [127:0] cfg, int level);
-    return cfg[4 * level] && s.bdi_filter[3 * level];
+    return cfg[4 * level] && s.bdi_filter[4 * level];
   endfunction
 
   function automatic string word_text(ohp_word_t w);
@@ -477,8 +478,11 @@ package ohp_ref_pkg;
       bit febe [LEVELS];
       logic [7:0] third;
       logic [7:0] received_bip;
-      logic [7:0] filter;
-      logic [2:0] bdi_filter;
+      logic [6:0] filter;
+      logic [3:0] bdi_filter;
+      bit repeated;
+      bit differs;
+      bit take;
       logic [63:0] bwd_word;
       logic [27:0] flags;
       bit monitor;
@@ -496,29 +500,21 @@ package ohp_ref_pkg;
         received_bip = byte_of(w.data, level_byte(level) + 1);
         monitor = cfg[4 * level];
 
-        // STAT filter: accepted 2:0, candidate 5:3, count 7:6
-        filter = s.stat_filter[8 * level +: 8];
-        if (third[2:0] == filter[5:3]) begin
-          if (filter[7:6] != 3) filter[7:6] = filter[7:6] + 1;
-        end else begin
-          filter[5:3] = third[2:0];
-          filter[7:6] = 1;
-        end
-        if (filter[7:6] == 3) filter[2:0] = filter[5:3];
-        s.stat_filter[8 * level +: 8] = filter;
+        // STAT filter: accepted 2:0, candidate 5:3, candidate also in the frame before 6
+        filter = s.stat_filter[7 * level +: 7];
+        repeated = third[2:0] == filter[5:3];
+        if (repeated && filter[6]) filter[2:0] = third[2:0];
+        filter[5:3] = third[2:0];
+        filter[6] = repeated;
+        s.stat_filter[7 * level +: 7] = filter;
 
-        // BDI filter: accepted 0, count 2:1
-        bdi_filter = s.bdi_filter[3 * level +: 3];
-        if (third[3] != bdi_filter[0]) begin
-          bdi_filter[2:1] = bdi_filter[2:1] + 1;
-          if (bdi_filter[2:1] == 3) begin
-            bdi_filter[0] = third[3];
-            bdi_filter[2:1] = 0;
-          end
-        end else begin
-          bdi_filter[2:1] = 0;
-        end
-        s.bdi_filter[3 * level +: 3] = bdi_filter;
+        // BDI filter: accepted 0, differing frames before this one 3:1
+        bdi_filter = s.bdi_filter[4 * level +: 4];
+        differs = third[3] != bdi_filter[0];
+        take = differs && bdi_filter[3:1] == 4;
+        bdi_filter[3:1] = (!differs || take) ? 3'd0 : bdi_filter[3:1] + 3'd1;
+        if (take) bdi_filter[0] = third[3];
+        s.bdi_filter[4 * level +: 4] = bdi_filter;
 
         if (monitor && s.frames == 3) counts[level] = popcount8(received_bip ^ s.bip_prev2);
         febe[level] = monitor && third[7:4] >= 1 && third[7:4] <= 8;

@@ -86,6 +86,7 @@ module redshank_ohp_tb;
   realtime reg_edge_time;
   int sweep_port = 3;
   localparam int SOC_RESET_LEAD = 5;
+  real bwt_window_ps;
   logic [7:0] rx_soc_request = '0;
   logic [7:0] tx_soc_request = '0;
   int rx_soc_count [8] = '{default: 0};
@@ -150,6 +151,7 @@ module redshank_ohp_tb;
     always @(posedge tx_clk[p]) begin
       if (running) begin
         txc[p].clock_edge(ohp_word_t'(egi_bits[p]), ohp_word_t'(ego_bits[p]), $realtime);
+        if (torn_watch[p]) torn_check(p, ohp_word_t'(ego_bits[p]));
         egi_bits[p] <= txd[p].next($realtime + tx_high[p] + tx_low[p]);
       end
     end
@@ -565,8 +567,25 @@ module redshank_ohp_tb;
     cycle = rx_high[port] + rx_low[port];
     release_time = $realtime + 16.0 * cycle;
     rxd[port].idle_window($realtime, release_time + 16.0 * cycle);
-    rxd[port].idle_window(release_time + 104.0 * cycle, release_time + 160.0 * cycle);
+    rxd[port].idle_window(release_time + 112.0 * cycle, release_time + 168.0 * cycle);
     #(16.0 * cycle);
+    rx_rst_n[port] = 1'b1;
+    rxc[port].resets.end_reset($realtime);
+  endtask
+
+  // A raw rx reset of a few cycles. Its start cuts the cell in progress, so
+  // the words are blanked from there to 16 cycles after the release, and
+  // idle slots lie around the end of the clear as in rx_reset_off.
+  task automatic rx_reset_pulse(input int port, input int cycles);
+    realtime cycle;
+    realtime release_time;
+    cycle = rx_high[port] + rx_low[port];
+    release_time = $realtime + cycles * cycle;
+    rxd[port].blank_window($realtime, release_time + 16.0 * cycle);
+    rxd[port].idle_window($realtime, release_time + 16.0 * cycle);
+    rxd[port].idle_window(release_time + 112.0 * cycle, release_time + 168.0 * cycle);
+    rx_reset_on(port);
+    #(cycles * cycle);
     rx_rst_n[port] = 1'b1;
     rxc[port].resets.end_reset($realtime);
   endtask
@@ -690,7 +709,7 @@ module redshank_ohp_tb;
       tx_rst_n[p] = 1'b1;
       rxc[p].resets.end_reset($realtime);
       txc[p].resets.end_reset($realtime);
-      rxd[p].idle_window($realtime + 104.0, $realtime + 160.0);
+      rxd[p].idle_window($realtime + 112.0, $realtime + 168.0);
     end
     reg_rst_n = 1'b1;
     pm.reset_end($realtime);
@@ -1284,7 +1303,8 @@ module redshank_ohp_tb;
   endtask
 
   // Both resets of every port. STATUS must not show a domain ready before
-  // its clear (rx, 128 cycles) or its settling (tx, 32 cycles) is over.
+  // its clear (rx, 8 cycles and then 128) or its settling (tx, 32 cycles) is
+  // over.
   task automatic ready_timing();
     logic [31:0] data;
     realtime start;
@@ -1316,7 +1336,7 @@ module redshank_ohp_tb;
       reg_read(16'h0001, data);
       checks++;
       for (int p = 0; p < 8; p++) begin
-        if (data[8 + p] && acc_ack < rx_release[p] + 128.0 * (rx_high[p] + rx_low[p]))
+        if (data[8 + p] && acc_ack < rx_release[p] + 136.0 * (rx_high[p] + rx_low[p]))
           fail($sformatf("port %0d rx ready %0.1f ns after release, before its clear ended", p, acc_ack - rx_release[p]));
         if (data[16 + p] && acc_ack < tx_release[p] + 32.0 * (tx_high[p] + tx_low[p]))
           fail($sformatf("port %0d tx ready %0.1f ns after release, before 32 cycles", p, acc_ack - tx_release[p]));
@@ -2407,6 +2427,64 @@ module redshank_ohp_tb;
     group("short reg_clk resets");
   endtask
 
+  // Test: BDI persistence on port 0. One channel monitors every level, with
+  // no trace mismatch, and receives BDI on every level in frames 3 to 5, 12
+  // to 15 and 20 to 24. dBDI must come only from the run of 5, in its fifth
+  // frame, and go in the fifth frame of 0 after it. The stream pauses after
+  // frames 19, 23, 24, 27, 28 and 29, and once the records have reached the
+  // bank a PM read gives the far-end defect bits of the records since the
+  // read before, and ALARM[0] those since its last clear. Frames 24, 28 and
+  // 29 are thus seen alone.
+  task automatic test_bdi_persistence();
+    ohp_bdi_policy policy;
+    ohp_channel_stream ingress;
+    int stops [6];
+    bit raised [6];
+    logic [31:0] data;
+    logic [6:0] far_bits;
+    logic [6:0] near_bits;
+
+    // banks cleared after the last reg_clk reset
+    clock_ports(8'h01, 8'h01);
+    wait_until(reg_release_time + pm_clear_ns + 100.0);
+    policy = new(rng);
+    policy.bdi_frames = '{3, 4, 5, 12, 13, 14, 15, 20, 21, 22, 23, 24};
+    ingress = stream(30, 0, policy, 0);
+    ingress.shorten_to_two_cells();
+    rxd[0].pattern = '{ingress, ingress, rx_filler[0]};
+    sink_config_write(0, 30, sink_cfg(7'h7F, 7'h00, 7'h00, 7'h00, 2'd0, 32'h0));
+    pm_read(0, 30, 8'hFF);
+    alarm_clear(0, 16'h7F7F);
+    group("BDI persistence, configuration");
+
+    stops = '{19, 23, 24, 27, 28, 29};
+    raised = '{0, 0, 1, 1, 1, 0};
+    foreach (stops[i]) begin
+      ingress.enabled = 1;
+      do @(negedge rx_clk[0]); while (ingress.frame != stops[i] || ingress.position != 0);
+      ingress.enabled = 0;
+      #700;
+      pm_read(0, 30, 8'hFF);
+      for (int level = 0; level < LEVELS; level++) begin
+        near_bits[level] = pm_snapshot[36 * level + 34];
+        far_bits[level] = pm_snapshot[36 * level + 35];
+      end
+      checks++;
+      if (far_bits !== (raised[i] ? 7'h7F : 7'h00) || near_bits !== 7'h00)
+        fail($sformatf("BDI persistence: PM defect bits after frame %0d, far-end %07b, near-end %07b, dBDI %0s",
+                       stops[i], far_bits, near_bits, raised[i] ? "expected" : "not expected"));
+      reg_read(16'h0010, data);
+      checks++;
+      if (data !== (raised[i] ? 32'h0000_7F00 : 32'h0))
+        fail($sformatf("BDI persistence: ALARM[0] %08h after frame %0d, dBDI %0s", data, stops[i],
+                       raised[i] ? "expected" : "not expected"));
+      alarm_check(0);
+      alarm_clear(0, 16'h7F7F);
+      check_sink_state(0, 30);
+    end
+    group("BDI persistence");
+  endtask
+
   // Test: every kind of register access during traffic
 
   task automatic test_registers();
@@ -2890,6 +2968,152 @@ module redshank_ohp_tb;
     group("after the resets");
   endtask
 
+  // Test: 3-cycle rx resets that start as channel 0 makes its row 2 write to
+  // the backward table, so that the clear's write of word 0 comes as soon
+  // after it as the reset allows. On each port of the set, egress reads
+  // channel 0 in every slot, on a tx clock 1 ps a cycle slower than rx, and
+  // inserts every level in each cell. Ingress frames of 13 words put a row 2
+  // write within half a cycle of some read 1 once in 8 frames. Each reset
+  // waits for such a write whose read 1 also lies within the macro model's
+  // window, before the write and after it in turn, and the drift moves the
+  // read to another point of the window each time. With read 1 after the
+  // write, read 3 meets a clear that starts a cycle later as well, in the
+  // 900 ps window. Reads 1 and 2 then differ, and the word that egress
+  // takes from read 3 must be a whole word: the word before, the new one or
+  // zero. TIM on every level sets every near-end defect bit of a written
+  // word, so the seven BDI bits that a cell carries must be all 1 or all 0.
+  // The resets run in the g_torn blocks below, one a port, and the egress
+  // model holds the other fields to the same three words.
+  task automatic test_torn_word(input logic [7:0] ports);
+    ohp_oh_policy policy;
+    ohp_channel_stream ingress [8];
+    ohp_channel_stream egress [8];
+
+    clock_ports(ports, ports);
+    for (int p = 0; p < 8; p++) begin
+      if (!ports[p]) continue;
+      tx_low[p] = rx_low[p] + 0.001;
+      txc[p].period = tx_high[p] + tx_low[p];
+
+      // every BIP-8 of every frame errored, so that successive words differ
+      policy = random_policy(0, 0, 0, 1000);
+      policy.multi_bit = 1;
+      ingress[p] = stream(0, 0, policy, 0);
+      ingress[p].shorten_to_thirteen_words();
+      egress[p] = stream(0, 0, null, 0);
+      egress[p].shorten();
+      rxd[p].pattern = '{ingress[p], rx_filler[p]};
+      txd[p].pattern = '{egress[p]};
+      sink_config_write(p, 0, sink_cfg(7'h7F, 7'h00, 7'h7F, 7'h00, 2'd0, 32'h0));
+      source_config_write(p, 0, source_cfg(7'h7F, 21'(rng.next()), 6'(rng.next())));
+    end
+    group("torn word, configuration");
+
+    for (int p = 0; p < 8; p++) begin
+      torn_cells[p] = 0;
+      torn_bdi[p] = '0;
+    end
+    torn_watch = ports;
+    for (int p = 0; p < 8; p++) begin
+      if (!ports[p]) continue;
+      ingress[p].enabled = 1;
+      egress[p].enabled = 1;
+    end
+    #200;
+    for (int p = 0; p < 8; p++) torn_ingress[p] = ingress[p];
+    torn_start = ports;
+    wait (torn_start == 8'h00);
+    #100;
+    torn_watch = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (!ports[p]) continue;
+      checks++;
+      if (torn_cells[p] < 100)
+        fail($sformatf("torn word: %0d egress cells of channel 0 checked on port %0d", torn_cells[p], p));
+      ingress[p].enabled = 0;
+      egress[p].enabled = 0;
+    end
+    $display("torn word: %0d egress cells of channel 0 checked on port 0, window %0.0f ps", torn_cells[0],
+             bwt_window_ps);
+    group("torn word after a short rx reset");
+  endtask
+
+  // Torn-word test: the resets of each port, and the BDI bits that egress
+  // inserts in one cell of channel 0, row 1 at word 2 and row 2 at word 4
+  logic [7:0] torn_start = '0;
+  logic [7:0] torn_watch = '0;
+  ohp_channel_stream torn_ingress [8];
+  int torn_cells [8];
+  logic [6:0] torn_bdi [8];
+
+  function automatic void torn_check(int port, ohp_word_t w);
+    logic [7:0] third;
+    if (w.valid !== 1'b1 || w.chan != 7'd0 || !is_overhead(w)) return;
+    for (int level = 0; level < LEVELS; level++) begin
+      if (level_row(level) != w.row) continue;
+      third = byte_of(w.data, level_byte(level) + 2);
+      torn_bdi[port][level] = third[3];
+    end
+    if (w.row != 2) return;
+    torn_cells[port]++;
+    if (torn_bdi[port] != 7'h00 && torn_bdi[port] != 7'h7F)
+      fail($sformatf("port %0d egress chan 0: BDI bits %07b inserted from a torn backward word", port,
+                     torn_bdi[port]));
+  endfunction
+
+  // Six resets, each at a row 2 write that meets read 1. Each port runs them
+  // in a block of its own, because forked calls of one task, one a port,
+  // lost their port argument in the simulator.
+  for (genvar p = 0; p < 8; p++) begin : g_torn
+    realtime rx_cycle;
+    realtime tx_cycle;
+    realtime window;
+    realtime last_row2;
+    realtime write_time;
+    realtime read_time;
+    realtime distance;
+    realtime release_time;
+    int searched;
+
+    initial forever begin
+      wait (torn_start[p]);
+      rx_cycle = rx_high[p] + rx_low[p];
+      tx_cycle = txc[p].period;
+      window = bwt_window_ps / 1000.0;
+      last_row2 = torn_ingress[p].row2_time;
+      for (int n = 0; n < 6; n++) begin
+        searched = 0;
+        forever begin
+          @(negedge rx_clk[p]);
+          if (torn_ingress[p].row2_time == last_row2) continue;
+          last_row2 = torn_ingress[p].row2_time;
+          write_time = last_row2 + bwd_write_cycles * rx_cycle;
+          read_time = txd[p].slot_time + 2.0 * tx_cycle;
+          read_time += 8.0 * tx_cycle * $floor((write_time - read_time) / (8.0 * tx_cycle) + 0.5);
+          distance = read_time - write_time;
+          if (distance < window - 0.03 && distance > 0.03 - window && (distance > 0.0) == (n % 2 == 1)) break;
+          searched++;
+          if (searched > 80) break;
+        end
+        checks++;
+        if (searched > 80) begin
+          fail($sformatf("torn word: no row 2 write on port %0d met read 1 within %0.0f ps", p, bwt_window_ps));
+          break;
+        end
+
+        // The write lands on the 9th edge after the word enters, and a raw
+        // reset that falls between the 6th and the 7th leaves it in place.
+        wait_until(last_row2 + 6.5 * rx_cycle);
+        rx_reset_pulse(p, 3);
+        release_time = $realtime;
+        $display("torn word: rx reset %0d of port %0d, read 1 %0.3f ns from the row 2 write", n, p, distance);
+        wait_until(release_time + 170.0 * rx_cycle);
+        last_row2 = torn_ingress[p].row2_time;
+      end
+      torn_start[p] = 1'b0;
+    end
+  end
+
   always @(posedge reg_clk) begin
     reg_edge_time = $realtime;
     if (mgmt_checking && irq_masked_off && mgmt_irq === 1'b1) fail("mgmt_irq with every alarm masked");
@@ -2912,14 +3136,33 @@ module redshank_ohp_tb;
   bit test_done = 0;
 
   initial begin wait (test_go); if (test_name == "workload") begin test_workload(); test_done = 1; end end
-  initial begin wait (test_go); if (test_name == "rx_reset") begin test_rx_reset(); test_done = 1; end end
-  initial begin wait (test_go); if (test_name == "tx_reset") begin test_tx_reset(); test_done = 1; end end
   initial begin wait (test_go); if (test_name == "reg_reset") begin test_reg_reset(); test_done = 1; end end
   initial begin wait (test_go); if (test_name == "registers") begin test_registers(); test_done = 1; end end
   initial begin wait (test_go); if (test_name == "source_write") begin test_source_write(); test_done = 1; end end
   initial begin wait (test_go); if (test_name == "pm_burst") begin test_pm_burst(); test_done = 1; end end
   initial begin wait (test_go); if (test_name == "pm_second") begin test_pm_second(); test_done = 1; end end
   initial begin wait (test_go); if (test_name == "pm_epoch") begin test_pm_epoch(); test_done = 1; end end
+
+  // The torn-word case follows both reset sweeps: on port 0 with the macro
+  // model's window at 250 ps in the rx run, and on every port with the
+  // window at 900 ps in the tx run.
+  initial begin
+    wait (test_go);
+    if (test_name == "rx_reset") begin
+      test_rx_reset();
+      test_torn_word(8'h01);
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "tx_reset") begin
+      test_tx_reset();
+      test_torn_word(8'hFF);
+      test_done = 1;
+    end
+  end
 
   // the checks on every port share the context loop's run
   initial begin
@@ -2946,6 +3189,7 @@ module redshank_ohp_tb;
     wait (test_go);
     if (test_name == "port_zero") begin
       test_port_zero();
+      test_bdi_persistence();
       test_scan_capture();
       test_done = 1;
     end
@@ -2959,9 +3203,12 @@ module redshank_ohp_tb;
     period_ns = 1.0;
     seed = 1;
     name = "workload";
+    bwt_window_ps = 250.0;
     void'($value$plusargs("test=%s", name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("bwt_window_ps=%f", bwt_window_ps));
+    bwd_edge_ns = (bwt_window_ps + 50.0) / 1000.0;
     test_name = name;
     rng = new(64'(seed) * 64'd7919 + 64'd17);
 

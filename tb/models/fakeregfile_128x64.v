@@ -1,9 +1,10 @@
 // Behavioural model of the fakeregfile_128x64 two-clock register file
 //
-// A read whose rising rclk edge lies within COLLISION_PS of a write to the
+// A read whose rising rclk edge lies within collision_ps of a write to the
 // same word returns a torn word: each bit is the old or the new value at
 // random. This covers writes shortly before and shortly after the read edge,
-// so the testbench can show that no torn word is ever used.
+// so the testbench can show that no torn word is ever used. The window is
+// 250 ps unless the plusarg +bwt_window_ps sets another.
 //
 // The model also checks the backward table's read schedule (specification,
 // Slot schedules): datapath and register reads take six offsets of a slot and
@@ -22,7 +23,7 @@ module fakeregfile_128x64 (
   output reg  [63:0] rdata_out
 );
 
-  localparam real COLLISION_PS = 250.0;
+  real       collision_ps;
 
   reg [63:0] mem [0:127];
   reg [63:0] old_word [0:127];
@@ -44,6 +45,8 @@ module fakeregfile_128x64 (
   endfunction
 
   initial begin
+    collision_ps = 250.0;
+    void'($value$plusargs("bwt_window_ps=%f", collision_ps));
     read_pending = 1'b0;
     torn_reads = 0;
     read_before = 1'b0;
@@ -61,7 +64,7 @@ module fakeregfile_128x64 (
       mem[waddr_in] = (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
       write_time[waddr_in] = $realtime;
       // a read edge just before this write is disturbed as well
-      if (read_pending && read_addr == waddr_in && ($realtime - read_time) * 1000.0 < COLLISION_PS) begin
+      if (read_pending && read_addr == waddr_in && ($realtime - read_time) * 1000.0 < collision_ps) begin
         rdata_out <= mix_bits(read_old, mem[waddr_in]);
         torn_reads = torn_reads + 1;
       end
@@ -75,7 +78,7 @@ module fakeregfile_128x64 (
       read_addr = raddr_in;
       read_pending = 1'b1;
       read_old = mem[raddr_in];
-      if (($realtime - write_time[raddr_in]) * 1000.0 < COLLISION_PS) begin
+      if (($realtime - write_time[raddr_in]) * 1000.0 < collision_ps) begin
         rdata_out <= mix_bits(old_word[raddr_in], mem[raddr_in]);
         torn_reads = torn_reads + 1;
       end else begin
