@@ -76,7 +76,7 @@ every fix. Bench runs are named by their ``+test`` argument.
      - Both ends of each handshake are reset together. ``reg_if`` acts only
        when both ends are out of reset with request equal to acknowledge, and
        a record cut off by a reset is counted as lost.
-     - ``+test=rx_reset``, ``+test=tx_reset``, ``+test=reg_reset`` (pass)
+     - ``+test=rx_reset``, ``+test=tx_reset +bwt_window_ps=900``, ``+test=reg_reset`` (pass)
    * - DR-7 PM event queue too shallow
      - 80 aligned channels on both ports of a bank leave 40 records a port.
        Read-and-clear and the crossing raise it to 43 to 44, and channel IDs

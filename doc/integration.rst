@@ -16,10 +16,13 @@ Clocks and modes
 
 The chip supplies 17 functional clocks and ``scan_clk``, with the periods in
 `Clocks and modes <specification.rst#clocks-and-modes>`_. The functional
-clocks need no phase or frequency relation to each other, and the block's
-constraints declare them asynchronous. Each port's ``rx_clk_<p>`` and
-``tx_clk_<p>`` must be the clocks of that port's framer and fabric
-interfaces, because the stream ports are timed on them.
+clocks need no phase or frequency relation to each other. The constraints of
+neither level declare clock groups. Instead, in mode ``func`` every register
+and PM crossing between ``reg_clk`` and a port clock and the ``rga_reg_ready``
+level are bounded by a maximum delay without a hold check, as are the raw
+resets in both modes. Each port's ``rx_clk_<p>`` and ``tx_clk_<p>`` must be
+the clocks of that port's framer and fabric interfaces, because the stream
+ports are timed on them.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +63,11 @@ the backward tables.
 Resets can be asserted and released in any order and any combination. A domain
 alone in reset stops only what it clocks, and the other domains go on, as
 `Resets <interface.rst#resets>`_ specifies. After an rx reset the port clears
-its state for 128 rx cycles, and after a ``reg_clk`` reset the PM banks clear
-for 256 ``reg_clk`` cycles. Software should wait for the port's rx and tx ready
-bits in ``STATUS`` before it uses a port window. An access that arrives earlier
-is answered at once, without effect, and sets ``STATUS`` bit 0.
+its state and reports rx ready about 136 rx cycles after release, and after a
+``reg_clk`` reset the PM banks clear for 256 ``reg_clk`` cycles. Software
+should wait for the port's rx and tx ready bits in ``STATUS`` before it uses a
+port window. An access that arrives earlier is answered at once, without
+effect, and sets ``STATUS`` bit 0.
 
 While ``test_mode`` is high the synchronised resets are held inactive, so the
 reset pins have no effect in scan.

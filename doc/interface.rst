@@ -6,6 +6,112 @@ This page specifies what is seen at the ports and registers of the
 the block from it. Section numbers of the requirements are not used here. Bits
 are numbered from 0 at the least significant end, and all counters saturate.
 
+Ports
+-----
+
+.. list-table:: Ports of ``redshank_ohp`` (``p`` is the port, 0 to 7)
+   :header-rows: 1
+   :widths: 28 10 8 16 38
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``igi<p>_*``
+     - in
+     - 147
+     - ``rx_clk_<p>``
+     - Ingress stream from the line framer (fields in `Streams`_)
+   * - ``igo<p>_*``
+     - out
+     - 147
+     - ``rx_clk_<p>``
+     - Ingress stream to the fabric
+   * - ``egi<p>_*``
+     - in
+     - 147
+     - ``tx_clk_<p>``
+     - Egress stream from the fabric
+   * - ``ego<p>_*``
+     - out
+     - 147
+     - ``tx_clk_<p>``
+     - Egress stream to the line framer
+   * - ``rx_clk_<p>``, ``tx_clk_<p>``
+     - in
+     - 1
+     -
+     - Clocks of port ``p``'s ingress and egress
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Clock of the management port, the PM counts and the alarm summary
+   * - ``rx_rst_n_<p>``, ``tx_rst_n_<p>``, ``reg_rst_n``
+     - in
+     - 1
+     - none
+     - Resets, active low and asynchronous (see `Resets`_)
+   * - ``mgmt_req``, ``mgmt_wr``
+     - in
+     - 1
+     - ``reg_clk``
+     - Access request and write flag (see `Register access through the top`_)
+   * - ``mgmt_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - Address of a 32-bit word
+   * - ``mgmt_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - Write data
+   * - ``mgmt_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Acknowledge
+   * - ``mgmt_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - Read data
+   * - ``mgmt_tick``
+     - in
+     - 1
+     - ``reg_clk``
+     - A one-cycle pulse on ``reg_clk``, once a second. Each cycle that it is
+       high advances ``EPOCH``.
+   * - ``mgmt_irq``
+     - out
+     - 1
+     - ``reg_clk``
+     - Alarm interrupt (see ``ALARM_MASK``)
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Clock of every flop while ``test_mode`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - High in scan modes: every functional clock is replaced by ``scan_clk``,
+       synchronised resets are held inactive and memory enables are held low.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Shift enable of every scan flop and test enable of every clock gate
+   * - ``scan_in_<n>``, ``scan_out_<n>``
+     - in, out
+     - 1
+     - ``scan_clk``
+     - Chain ``n`` (0 to 33): 4 ``p`` to 4 ``p`` + 3 in port ``p`` (rx, rx,
+       tx, tx), 32 and 33 in the top's ``reg_clk`` tree. Chains invert.
+
 Streams
 -------
 
@@ -40,9 +146,10 @@ backpressure.
 A cell is 8 consecutive words of one channel, and a cell slot starts every 8
 cycles. Each partition keeps the slot grid of each direction with a 3-bit
 phase counter that every ``soc`` realigns, so the grid is known during idle
-slots too. The stream of a channel follows the frame order: row 0 to 3, and in
-each row word 0 to 238, so a frame is 956 words or 119.5 cells. Words of other
-channels may stand between the cells of one channel.
+slots too. A ``soc`` may move the slot grid only after at least 24 cycles of
+idle words. The stream of a channel follows the frame order: row 0 to 3, and
+in each row word 0 to 238, so a frame is 956 words or 119.5 cells. Words of
+other channels may stand between the cells of one channel.
 
 Overhead fields
 ~~~~~~~~~~~~~~~
@@ -157,12 +264,14 @@ Sink state word
    * - 26, 27, 28
      - ``repl``, ``repl_prev1``, ``repl_prev2``
      - The current frame, the previous frame, and the one before it were replaced.
-   * - ``29+8L`` +: 8
+   * - ``29+7L`` +: 7
      - ``stat_filter[L]``
-     - Accepted STAT (bits 2:0), candidate STAT (5:3), count (7:6).
-   * - ``85+3L`` +: 3
+     - Accepted STAT (bits 2:0), candidate STAT, the last received (5:3), and
+       bit 6 set when the candidate was also received in the frame before.
+   * - ``78+4L`` +: 4
      - ``bdi_filter[L]``
-     - Accepted BDI (bit 0), count (2:1).
+     - Accepted BDI (bit 0), count of consecutive frames that differ from it
+       (3:1, 0 to 4).
    * - 117:106
      - ``bei_row1``
      - BIP-8 error counts of levels 4, 5 and 6 (4 bits each, level 4 lowest), kept from row 1 until row 2.
@@ -202,14 +311,15 @@ Level processing
 For level ``L`` with received STAT ``s``, BDI ``b``, BEI ``e`` and BIP-8 byte
 ``x``:
 
-- STAT filter: if ``s`` equals the candidate, the count advances (saturating
-  at 3); otherwise the candidate becomes ``s`` and the count 1. When the count
-  is 3 the accepted STAT takes the candidate. So a STAT is accepted after 3
-  consecutive equal frames.
-- BDI filter: if ``b`` differs from the accepted BDI the count advances, and
-  at 3 the accepted BDI takes ``b`` and the count returns to 0; if ``b``
-  equals it the count returns to 0. So BDI is accepted after 3 consecutive
-  equal frames.
+- STAT filter: if ``s`` equals the candidate and bit 6 of the filter is set,
+  the accepted STAT takes ``s``. The candidate becomes ``s``, and bit 6
+  records whether ``s`` equalled the old candidate. So a STAT is accepted
+  after 3 consecutive equal frames.
+- BDI filter: if ``b`` equals the accepted BDI, the count returns to 0. If it
+  differs while the count is below 4, the count advances, and if it differs
+  while the count is 4, the accepted BDI takes ``b`` and the count returns
+  to 0. So the accepted BDI takes the received bit after 5 consecutive
+  frames that differ from it.
 - Defects, with ``monitor[L]`` set: dAIS (accepted 111), dOCI (110), dLCK
   (101), dLTC (000, levels 1 to 6 only), dTIM (``tim[L]``), dBDI (accepted
   BDI). The near-end defect is the OR of dAIS, dOCI, dLCK, dLTC and dTIM; the
@@ -235,7 +345,9 @@ Note that the sink takes the defects of levels 4 to 6 into the row 2 record
 and word from the filters as row 1 left them only when the row 2 overhead
 word comes at least three words of the channel after the row 1 word. The
 frame order always gives 239 words. A stream that breaks the frame order and
-puts the two words closer carries the defects of the frame before.
+puts the two words closer carries the defects of the frame before. In the
+row 2 record and word, the defects of levels 4 to 6 use ``monitor[L]`` and
+``tim[L]`` of the row 2 cell.
 
 Consequent actions
 ~~~~~~~~~~~~~~~~~~
@@ -256,8 +368,8 @@ In a word that is not replaced, at ``wpos`` 0 of rows 1 and 2:
   equal bytes, so the downstream check of the pass-through levels again sees
   only the errors that arrived here.
 
-Cells of channels 80 to 127, and every cell during the clear that follows an
-rx reset, pass unchanged.
+Cells of channels 80 to 127, and every cell from the end of an rx reset until
+the clear that follows it has ended, pass unchanged.
 
 Egress processing
 -----------------
@@ -332,10 +444,12 @@ Backward-table reads
 Egress reads the channel's word three times, two cycles apart, in every cell
 slot. Reads 1 and 2 are each registered twice before they are compared, and
 read 3 is registered twice before use. The accepted word is read 1 when reads
-1 and 2 agree, and read 3 otherwise. A write meets at most one of the three
-reads, because writes to one address are at least 8 rx cycles apart, so the
-accepted word is never a mix of two writes. Register reads of the table use the
-same scheme in other cycles of the slot.
+1 and 2 agree, and read 3 otherwise. Writes to one address are at least 8 rx
+cycles apart. The clear after an rx reset also writes every word, and it
+starts 8 rx cycles after the reset ends, so its writes keep that spacing. A
+write therefore meets at most one of the three reads, and the accepted word is
+never a mix of two writes. Register reads of the table use the same scheme in
+other cycles of the slot.
 
 Register access through the top
 -------------------------------
@@ -388,7 +502,7 @@ Global registers
      - same layout; ``mgmt_irq`` is high while any alarm bit and its mask bit are both set
    * - 0x0030
      - ``PM_CMD``
-     - W
+     - W, reads 0
      - bits 10:8 port, 6:0 channel: read and clear that channel's counts into ``PM_SNAP``
    * - 0x0040 + ``k``
      - ``PM_SNAP[k]``
@@ -397,7 +511,9 @@ Global registers
    * - 0x0050 + ``p``
      - ``PM_CUT[p]``
      - R, W clears
-     - event records of port ``p`` cut off by a reset (16 bits)
+     - event records of port ``p`` that an rx reset of the port cut off in the
+       crossing (up to two a reset), 16 bits. Records still queued in the
+       port are lost without a count.
 
 Other global addresses, and the addresses 0x0100 to 0x7FFF, read 0 and ignore
 writes. ``PM_SNAP`` reads 0 from a ``reg_clk`` reset until the first
@@ -408,11 +524,14 @@ Port window
 
 Offsets within the port's 4K window. A memory word is read or written as
 32-bit lanes. The top has one read latch and one write stage, shared by all
-ports and memories. Register bits outside the listed fields read 0. Reading lane 0 of any memory word fetches the whole word into
-the top's read latch and returns its lane 0. Reading lanes 1 to 3 returns that
-lane of the latch, whatever word the address names. Writes to lanes below the
-top lane of a word go to the top's write stage, and a write to the top lane
-writes the whole word from the stage.
+ports and memories. Register bits outside the listed fields read 0. Reading
+lane 0 of any memory word fetches the whole word into the top's read latch
+and returns its lane 0. A 64-bit word leaves lanes 2 and 3 of the latch at 0.
+Reading lanes 1 to 3 returns that lane of the latch, whatever word the
+address names. Writes to lanes below the top lane of a word go to the top's
+write stage, and a write to the top lane writes the whole word from the
+stage. Reads of lanes 1 to 3 and writes to lower lanes use only the top's
+latch and stage, so they act whatever the state of the word's domain.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +542,8 @@ writes the whole word from the stage.
      - Domain
    * - 0x000 + 4 ``w`` + ``l``
      - Sink context word ``w`` (0 to 255), lane ``l`` (0 to 3). Even ``w`` is the configuration word of channel ``w/2``, odd ``w`` its state word.
-     - R; W of even ``w`` only (a write to a state word has no effect)
+     - R; W of even ``w`` only (a write to a state word writes nothing, but
+       lanes 0 to 2 still go to the write stage)
      - rx
    * - 0x400 + 4 ``w`` + ``l``
      - Source-context word ``w`` (0 to 127), lane ``l`` (0 to 1)
@@ -514,9 +634,10 @@ is counted exactly once.
 
 A ``reg_clk`` reset sets ``EPOCH`` to 0 and clears all four banks (256
 ``reg_clk`` cycles), so every channel starts as read in epoch 0. Event records
-wait in the ports' queues meanwhile. The epoch has two bits, so a channel left
-unread for four or more ticks looks current again and its counts then cover
-several seconds: software must read every channel once a second.
+wait in the ports' queues meanwhile, and one that finds its queue full is lost
+and counted at 0x801. The epoch has two bits, so a channel left unread for
+four or more ticks looks current again and its counts then cover several
+seconds: software must read every channel once a second.
 
 Where requests meet
 -------------------
@@ -536,6 +657,11 @@ Where requests meet
    * - ``PM_CMD`` and an event update of the same word
      - Serialised in the bank slice: the event is counted either in the
        snapshot or in the new counts, exactly once. The order is free.
+   * - ``PM_CMD`` while the banks clear after a ``reg_clk`` reset
+     - The command waits for the clear to end, then reads and clears the
+       cleared word.
+   * - ``mgmt_tick`` and ``PM_CMD`` within a few ``reg_clk`` cycles
+     - The order is free. Each event is counted once either way.
    * - Two lanes of one memory word read while it changes
      - Lane 0 latches the whole word, so the lanes belong to one version.
    * - An access to a domain in reset or not ready
@@ -558,8 +684,10 @@ domain in reset are 0.
      - Effect
    * - ``rx_rst_n_<p>`` alone
      - Ingress of port ``p`` stops (``igo`` outputs 0). After release the port
-       clears every sink state word and every backward-table word in 128
-       cycles, passing cells unchanged meanwhile, and then reports rx ready.
+       waits 8 cycles, then clears every sink state word and every
+       backward-table word, one of each a cycle for 128 cycles. It reports rx
+       ready about 136 cycles after release and passes cells unchanged until
+       then.
        Queued PM records and the port's rx counters are lost. The register
        handshake into rx is cleared at both ends. Configuration words keep
        their contents.
@@ -586,19 +714,115 @@ without effect or acts exactly once. A write that has already acted can still
 be answered with ``STATUS`` bit 0 set, when its domain resets within about one
 ``reg_clk`` cycle after it acted, because the acknowledge is then cut off.
 
-Test ports
-----------
+Partition ports
+---------------
 
-.. list-table::
+Each ``ohp_port`` connects to its port's streams, clocks and resets, to its
+three memories, to its register crossings and to its PM slice.
+
+.. list-table:: Ports of ``ohp_port``
    :header-rows: 1
+   :widths: 34 10 12 10 34
 
    * - Port
+     - Direction
+     - Width
+     - Clock
      - Meaning
-   * - ``test_mode``
-     - High in scan modes: every functional clock is replaced by ``scan_clk``,
-       synchronised resets are held inactive and memory enables are held low.
-   * - ``scan_en``
-     - Shift enable of every scan flop and test enable of every clock gate.
-   * - ``scan_in_<n>``, ``scan_out_<n>``
-     - Chain ``n``: 4 ``p`` to 4 ``p`` + 3 in port ``p`` (rx, rx, tx, tx),
-       32 and 33 in the top's ``reg_clk`` tree. Chains invert.
+   * - ``rx_clk``, ``tx_clk``
+     - in
+     - 1
+     -
+     - Clocks of ingress and egress
+   * - ``rx_rst_n``, ``tx_rst_n``
+     - in
+     - 1
+     - none
+     - Raw resets, synchronised in the partition
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - rx, tx
+     - Scan chains, bits 1:0 on rx and 3:2 on tx
+   * - ``igi_*``, ``igo_*``
+     - in, out
+     - 147
+     - rx
+     - Ingress streams of the port
+   * - ``egi_*``, ``ego_*``
+     - in, out
+     - 147
+     - tx
+     - Egress streams of the port
+   * - ``skc_ce``, ``skc_we``, ``skc_addr``, ``skc_wdata``, ``skc_rdata``
+     - out, in
+     - 1, 1, 8, 128, 128
+     - rx
+     - Pins of ``u_sink_ctx<p>``
+   * - ``src_ce``, ``src_we``, ``src_addr``, ``src_wdata``, ``src_rdata``
+     - out, in
+     - 1, 1, 7, 64, 64
+     - tx
+     - Pins of ``u_src_ctx<p>``
+   * - ``bwt_wen``, ``bwt_waddr``, ``bwt_wdata``
+     - out
+     - 1, 7, 64
+     - rx
+     - Write port of ``u_bwd_tbl<p>``
+   * - ``bwt_ren``, ``bwt_raddr``, ``bwt_rdata``
+     - out, in
+     - 1, 7, 64
+     - tx
+     - Read port of ``u_bwd_tbl<p>``
+   * - ``rga_rx_req``, ``rga_rx_wr``, ``rga_rx_addr``, ``rga_rx_wdata``
+     - in
+     - 1, 1, 12, 128
+     - ``reg_clk``
+     - Register access into rx: request toggle, write flag, window offset,
+       word
+   * - ``rga_rx_ack``, ``rga_rx_rdata``, ``rga_rx_ready``
+     - out
+     - 1, 128, 1
+     - rx
+     - Acknowledge toggle, read word, rx ready
+   * - ``rga_tx_req``, ``rga_tx_wr``, ``rga_tx_addr``, ``rga_tx_wdata``
+     - in
+     - 1, 1, 12, 64
+     - ``reg_clk``
+     - Register access into tx, as for rx
+   * - ``rga_tx_ack``, ``rga_tx_rdata``, ``rga_tx_ready``
+     - out
+     - 1, 64, 1
+     - tx
+     - Acknowledge toggle, read word, tx ready
+   * - ``rga_reg_ready``
+     - in
+     - 1
+     - ``reg_clk``
+     - High while the ``reg_clk`` side is out of reset
+   * - ``pme_req``, ``pme_rec``, ``pme_backlog``
+     - out
+     - 1, 35, 1
+     - rx
+     - Event record toggle, record, backlog level
+   * - ``pme_ack``
+     - in
+     - 1
+     - ``reg_clk``
+     - Acknowledge toggle of the event records
+
+``rga_rx_req`` and ``rga_tx_req`` toggle once an access, and the top holds the
+write flag, address and data until the matching ``rga_rx_ack`` or
+``rga_tx_ack`` equals the request. Read data are valid from then until the
+next toggle. The address is the offset in the port window, and the data of a
+memory write are the whole word. ``rga_rx_ready`` and ``rga_tx_ready`` are the
+domains' ready levels (see `Resets`_). ``pme_req`` toggles once a record, with
+``pme_rec`` held until ``pme_ack`` equals it. ``pme_backlog`` is high while
+the port's queue holds more than 8 records. Each end holds its toggle at 0
+while its own side is in reset or the other side's ready level is low, so both
+ends start again from 0 after any reset.

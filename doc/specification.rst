@@ -276,10 +276,13 @@ Backward table
 ~~~~~~~~~~~~~~
 
 The rx side writes a channel's word once a frame, when the row 2 overhead has
-been processed, and nothing else writes the table. Writes to one word are
-therefore at least one cell, 8 rx cycles, apart. The tx side reads the word
-three times in each slot, and register reads use the odd offsets in the same
-way.
+been processed, so these writes to one word are at least one cell, 8 rx
+cycles, apart. The clear after an rx reset also writes every word, one a
+cycle. It starts 8 rx cycles after the reset ends, so its write of a word
+comes at least 8 rx cycles after the datapath's last write of it, and the
+datapath writes again only after the clear has ended. The tx side reads the
+word three times in each slot, and register reads use the odd offsets in the
+same way.
 
 A write disturbs a read whose clock edge falls within a short window of it (our
 macro model uses 250 ps on either side). The three reads are 2 ns apart and
@@ -325,10 +328,14 @@ that the slice synchronises. Channels 80 to 127 make no records, since 128
 aligned channels would leave a backlog of 64. A record that finds the queue
 full is counted as lost.
 
-The crossing carries one record per handshake. Its round trip is at most
-15 ns: up to two ``reg_clk`` cycles before the slice's synchroniser shows the
-request, one to answer, up to two rx cycles for the acknowledge and one to send
-the next record. It keeps up with one record per 16 ns only if the slice
+The crossing carries one record per handshake. The slice toggles the
+acknowledge at a ``reg_clk`` edge, and the partition sends the next record at
+the fifth rx edge after the acknowledge changes (two synchroniser flops, one
+more flop, then the release of the entry and the send). That request reaches
+the slice just after the next ``reg_clk`` edge, and the slice's synchroniser
+and its answer take three more edges, so the round trip is four ``reg_clk``
+cycles, 16 ns. This equals the bank's share of one record per 16 ns a port
+while both ports burst, with no margin. It keeps up only because the slice
 acknowledges a record as soon as it holds it, before the bank update.
 
 Per-second counts
@@ -350,12 +357,15 @@ the short counts into the main word and clears them. Layouts and flags are in
 `PM counts <interface.rst#pm-counts>`_.
 
 Each record must cost one read-modify-write, or the drain rate above no longer
-holds. The slice therefore keeps one flag per channel (160 per slice) that
-tells whether the channel has been read in the current epoch. A read-and-clear
-sets the flag, ``mgmt_tick`` clears it, and a ``reg_clk`` reset sets it,
-because the cleared main words then carry the current epoch. The slice picks
-the main or the spare word by the flag, without reading the epoch first. The
-first read-and-clear of an epoch touches both words and takes two bank slots.
+holds. The slice therefore keeps a copy of each channel's 2-bit read epoch,
+the field of its main word, for the 160 channels of its two ports. A
+read-and-clear writes the current epoch into the copy, and a ``reg_clk`` reset
+sets every copy to 0, as the cleared main words say. The slice compares the
+copy with ``EPOCH`` and picks the main or the spare word without reading the
+bank first. The copy has two bits like the field, so a channel left unread
+for four ticks looks current again. A read-and-clear takes two bank slots, or
+three when the channel has not been read in the current epoch and its short
+counts are moved, and then eight more to send the snapshot.
 
 Short counts saturate after 255 frames, which is 298 us for an ODU4
 (255 / 856,388 per second). Software must read every channel within 250 us of
@@ -571,19 +581,20 @@ from them.
      - Count
      - Layer
    * - North
-     - ``egi_*``, ``igo_*``, ``rga_*``, ``pme_*``, ``test_mode``, ``scan_en``
-     - 751
+     - ``egi_*``, ``igo_*``, ``rga_*``, ``pme_*``
+     - 749
      - M5
    * - South
-     - ``igi_*``, ``ego_*``, clocks, resets, ``scan_in``, ``scan_out``
-     - 306
+     - ``igi_*``, ``ego_*``, clocks, resets, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 308
      - M5
    * - Memory edge
      - ``skc_*``, ``src_*``, ``bwt_*``
      - 547
      - M4
 
-On M5 at its 0.048 um pitch the north edge's 751 pins need 36 um of
+On M5 at its 0.048 um pitch the north edge's 749 pins need 36 um of
 adjacent tracks, about half of a partition's width. Framer and fabric pins
 reach the partition edges straight across the south channel and the band on
 M5 and M7. The band's 12 um give about 250 tracks on M4 and 187 on M6. It
@@ -698,13 +709,13 @@ Resets
    Each clock domain has a reset of its own, synchronised in the domain, and
    ``test_mode`` holds the synchronised resets inactive. An rx reset stops the
    port's ingress, and after release the port clears its sink state words and
-   its backward table in 128 cycles while cells pass unchanged. A tx reset
-   stops the port's egress, and each channel's egress state reads as 0 until
-   its first write-back. A ``reg_clk`` reset resets the register port, the PM
-   slices and the alarm summary and clears the PM banks, while the ports keep
-   streaming. No port accepts a transfer while the logic behind it is in
-   reset, and an access to a domain that is not ready is answered at once
-   without effect. The full rules are in `Resets
+   its backward table, which ends about 136 cycles after release, while cells
+   pass unchanged. A tx reset stops the port's egress, and each channel's
+   egress state reads as 0 until its first write-back. A ``reg_clk`` reset
+   resets the register port, the PM slices and the alarm summary and clears
+   the PM banks, while the ports keep streaming. No port accepts a transfer
+   while the logic behind it is in reset, and an access to a domain that is
+   not ready is answered at once without effect. The full rules are in `Resets
    <interface.rst#resets>`_.
 
 Status
