@@ -116,3 +116,10 @@ r47,2026-12-22,ohp_port,signoff,0.030,,0.005,,0,3800.4,20926,d348d5f,pm_second's
 r47,2026-12-22,both,ci,,,,,,,,d348d5f,make ci in a fresh clone with an empty HOME: 15 of 15 in 557 s beside the top's sign-off run
 r47,2026-12-22,redshank_ohp,signoff,-0.112,,-0.193,,0,4816.2,39523,d348d5f,tool rows tried again on the new bench: SIGNOFF OPEN (28 passed; open: the four tool slack rows with the figures of r40); mutants 29/30 (survivor 9) and 20/20; coverage 99.48/99.45%
 r47,2026-12-22,both,bench probe,,,,,,,,d348d5f,sign-off build of the bench run by hand at +seed=2 to 9: all 12 tests pass at every seed (96 runs)
+r48,2026-12-23,ohp_port,route,0.021,0.000,0.006,0,0,3731.2,20342,c8b59ff,RTL repairs (clear waits 8 cycles after an rx reset; BDI after 5 frames); new run from the sources; hold +0.026 ns SS and +0.006 ns FF; hold cells 5.90%
+r48,2026-12-23,ohp_port,signoff,0.036,,0.005,,0,3731.2,20342,8e0b5f9,SIGNOFF PASS (26 checks); mutants 30/30 and 19/20 (survivor 98); coverage 99.43/99.28%; bench runs 41 s in all (note)
+r48,2026-12-23,redshank_ohp,route,0.180,0.000,0.008,0,0,4729.4,38013,ae6ccb1,top run 1 with the RTL of c8b59ff and the flow of ae6ccb1: flat scan_clk skew at SS 106.1 ps (limit 100)
+r48,2026-12-23,redshank_ohp,route,0.165,0.000,0.008,0,0,4735.7,37964,bb29854,top run 2 with the RTL of c8b59ff: scan pins aimed 104 ps ahead: flat scan_clk skew 79.5 ps; sign-off clock slew at TT 62.3 ps at u_pm_slice2.cut[0] (limit 60)
+r48,2026-12-23,redshank_ohp,route,0.147,0.000,0.008,0,0,4797.2,38865,12b84ea,top run 3 with the RTL of c8b59ff: PM banks on the leaf nearest their clock pin: clock slew met; flat scan_clk skew 103.7 ps
+r48,2026-12-23,redshank_ohp,route,0.148,0.000,0.008,0,0,4763.7,38482,ace673b,top run 4: tx scan pins 90 ps and rx pins 107 ps ahead: flat scan_clk skew 80.9 ps; hold cells 4.34%
+r48,2026-12-23,both,flat timing,0.135,,0.003,,,,,8e0b5f9,parasitics read before the SDC: func hold +0.026/+0.006 ns SS/FF, shift +0.022/+0.003 ns; the old order failed func FF hold by 5 ps on the same layout

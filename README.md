@@ -10,85 +10,94 @@ under the top `redshank_ohp`, which holds the 28 SRAMs, the register port, the
 PM engine and the alarm summary. It is signed off in modes `func` and `shift`
 at the SS and FF corners.
 
-![Routed top, run r40](doc/images/redshank_ohp_routed.png)
+![Routed top, run r48](doc/images/redshank_ohp_routed.png)
 
-The routed top of run r40, 782 x 160 um: the management end on the west,
+The routed top of run r48, 782 x 160 um: the management end on the west,
 then the ports in pairs, each pair's memory columns and shared PM bank
 between its two partitions, and the top band along the north edge. The
-routed port partition of run r21 is in
-[doc/images/ohp_port_routed.png](doc/images/ohp_port_routed.png).
+routed port partition of run r48 is in
+[doc/images/ohp_port_routed.png](doc/images/ohp_port_routed.png). Both
+pictures are written by `make ohp_port-route redshank_ohp-route`
+(`reports/route.png` of each level) and copied here.
 
 ## Status
 
-Both levels are routed to GDS with no router violation, and hold is met in
-both modes at both corners within the hold-cell budgets. The port partition
-`ohp_port` is signed off (SIGNOFF PASS on the layout of r21, rebuilt by
-`make` in r40, r44 and r47, and signed off again in r47 on the current
-testbench, commit d348d5f). The top is **not signed off**: its sign-off run ends
-OPEN (r40 to r47; in r47 on commit d348d5f), and every open item
-stands, with its figure, in [signoff/pending](signoff/pending). The main
-ones:
+Both levels were laid out again in r48 from the sources by `make`, on the
+RTL of commit c8b59ff, which mends the backward-table clear after a short
+rx reset and takes BDI after 5 frames. This is a new run of the flow, not an
+ECO, and the flow holds no ECO or metal-change scripts that it leaves
+behind. Both levels are routed to GDS with no router violation, and hold is
+met in both modes at both corners within the hold-cell budgets. The port
+partition `ohp_port` is signed off (SIGNOFF PASS in r48 on commit 8e0b5f9).
+The top is **not signed off**: its sign-off run ends OPEN (r48 on commit 8e0b5f9: 28 checks pass and only the four `tool:` slack rows are open), and every
+open item stands, with its figure, in [signoff/pending](signoff/pending).
+The main ones:
 
 - At the top, sign-off counts the framer and fabric budgets from the clock
   pins, because the port registers lie inside the partitions, whose timing
   views it leaves out of the budgets' reference. Output setup then misses by
-  112 ps and input hold by 193 ps at SS (r40). This is listed as a fault of the
-  command; our flat timing check, which reads the partitions' netlists and
-  counts from those registers, meets setup and hold in both modes at both
-  corners.
+  137 ps and input hold by 201 ps at SS (r48). This is listed as a fault of
+  the command. Our flat timing check reads both levels' netlists and
+  parasitics, then the SDC, so that each budget counts from the register
+  that the SDC picks on extracted wires (it prints them), and it meets these
+  ports in both modes at both corners: output setup +194 ps at SS, input
+  hold +59 ps at SS and +18 ps at FF in func, and +3 ps at FF in shift
+  (r48).
 - The cell counts differ from plan (below), and the locked limits state
   twice the specification's planned counts.
 
-Every own check of both levels passes on r21 and r40 (`make own-checks`,
-run again on the layouts rebuilt in r44 and r47).
+Every own check of both levels passes on the layouts of r48 (`make
+own-checks`).
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r47 sign-off of `ohp_port` | d348d5f |
-| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r47 sign-off of `ohp_port` | d348d5f |
-| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +29.8 and +5.2 ps | r21 layout, r47 sign-off | d348d5f |
-| Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +119 and +5 ps | r40 flat timing | c3b8352 |
-| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -112 and -193 ps (tool fault, open); every other path met | r40 layout, r47 sign-off | d348d5f |
-| Skew within a domain | 100 ps | partition 44.2 ps; port clocks flat 42.1 ps; `reg_clk` 47.0 ps; `scan_clk` in shift, flat, 93.2 ps | r21, r40 | c3b8352 |
-| Insertion delay | 600 ps | partition 216.6 ps; port clocks flat 344.4 ps; `reg_clk` 580.9 ps; `scan_clk` flat 581.3 ps | r21, r40 | c3b8352 |
-| Hold buffers, `ohp_port` | 8% of cell area | 6.6% | r21 | e4d42cc |
-| Hold buffers, `redshank_ohp` | 10% of cell area | 4.9% | r40 | c3b8352 |
-| SLVT share | 32% of cells | 0% | r21, r40 | c3b8352 |
-| Partition utilization | 58% | 57.6% routed | r21 | e4d42cc |
-| Plain channels | 12 um | 5.04 um | r40 | c3b8352 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r21, r40 | c3b8352 |
-| Static IR drop, partition's share of 3% | 1.0% | 0.42% | r21 layout, r47 sign-off | d348d5f |
-| Static IR drop, top's share of 3% | 2.0% | 1.34% | r40 layout, r47 sign-off | d348d5f |
-| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r47 sign-off | d348d5f |
-| Cells, `ohp_port` | about 24,000 | 15,601 synthesised, 20,926 routed | r01, r21 | e4d42cc |
-| Cells, top's own logic | about 16,000 | 22,442 synthesised, 39,523 routed | r40 sign-off | c3b8352 |
+| Throughput per port and direction | at least 128 Gb/s | 128.0 Gb/s | bench workload, r48 sign-off of `ohp_port` | 8e0b5f9 |
+| Latency, ingress and egress | at most 10 cycles, fixed | 9 and 9, constant | bench workload, r48 sign-off of `ohp_port` | 8e0b5f9 |
+| Setup and hold, `ohp_port`, both modes, SS and FF | 0 ps | +35.6 and +5.4 ps | r48 sign-off | 8e0b5f9 |
+| Setup and hold across both levels, flat, both modes, SS and FF | 0 ps | +135 and +3 ps (hold +6 ps in func, +3 ps in shift, at FF) | r48 flat timing | 8e0b5f9 |
+| Setup and hold, `redshank_ohp`, sign-off | 0 ps | framer and fabric ports -137 and -201 ps (tool fault, open); every other path met | r48 sign-off | 8e0b5f9 |
+| Skew within a domain | 100 ps | partition 48.0 ps; port clocks flat 52.2 ps; `reg_clk` 55.9 ps; `scan_clk` in shift, flat, 80.9 ps | r48 | 8e0b5f9 |
+| Insertion delay | 600 ps | partition 213.3 ps; port clocks flat 339.3 ps; `reg_clk` 547.6 ps; `scan_clk` flat 566.8 ps | r48 | 8e0b5f9 |
+| Hold buffers, `ohp_port` | 8% of cell area | 5.9% | r48 | 8e0b5f9 |
+| Hold buffers, `redshank_ohp` | 10% of cell area | 4.3% | r48 | 8e0b5f9 |
+| SLVT share | 32% of cells | 0% | r48 | 8e0b5f9 |
+| Partition utilization | 58% | 56.6% routed | r48 | 8e0b5f9 |
+| Plain channels | 12 um | 5.04 um | r48 | 8e0b5f9 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M2 to M6 and M2 to M7 signal, M1 pin access | r48 | 8e0b5f9 |
+| Static IR drop, partition's share of 3% | 1.0% | 0.44% | r48 sign-off | 8e0b5f9 |
+| Static IR drop, top's share of 3% | 2.0% | 1.34% | r48 sign-off | 8e0b5f9 |
+| DRC and LVS | clean | pass on both levels (DRC on the windows that sign-off draws) | r48 sign-off | 8e0b5f9 |
+| Cells, `ohp_port` | about 24,000 | 15,633 synthesised, 20,342 routed | r48 | 8e0b5f9 |
+| Cells, top's own logic | about 16,000 | 22,442 synthesised, 38,482 routed | r48 | 8e0b5f9 |
 
 Neither cell count is on plan with `LEVEL_ENGINES` in its accepted range of
-4 to 7: a level engine is only about 120 cells, so the partition has 15,366
-cells at 4 and 15,601 at 7, and 7 is kept as the nearest. The top's own
+4 to 7: a level engine is only about 120 cells, so the partition had 15,366
+cells at 4 and 15,601 at 7 (r01), and 7 is kept as the nearest (15,633
+cells in r48). The top's own
 logic is larger than planned, mostly flops and the inverters that the kit's
 QN-only flops bring. The die is therefore 782 x 160 um (4.9:1) rather than
 the planned 165 x 1,000 um. The SRAM views are typical-only, so every figure
 that rests on their timing is an estimate.
 
 The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
-the partition (99.5% and 99.5% at the top), and catches 30 of 30 and 19 of
+the partition (99.5% and 99.4% at the top), and catches 30 of 30 and 19 of
 20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
-(r47 on commit d348d5f, both levels' sign-off runs). Coverage is part of
-CI. Two more draws of mutants, run as probes of the bench, catch 29 of 30
-and 19 of 20 (second draw, r47 on 4883120) and 29 of 30 and 19 of 20
-(third, r44 on cf59336) on the partition, and 29 of 30 and 20 of 20
-(second) and 30 of 30 and 20 of 20 (third) at the top (r45, on 9ce1720).
-Sign-off runs the bench at its seed 1 only; its twelve tests also pass at
-seeds 2 to 9 (r47, on d348d5f, run by hand).
+(r48 on commit 8e0b5f9, both levels' sign-off runs). Coverage is part of
+CI. Two more draws of mutants, run as probes of the bench on earlier RTL,
+caught 29 of 30 and 19 of 20 (second draw, r47 on 4883120) and 29 of 30
+and 19 of 20 (third, r44 on cf59336) on the partition, and 29 of 30 and 20
+of 20 (second) and 30 of 30 and 20 of 20 (third) at the top (r45, on
+9ce1720); they were not drawn again on the RTL of r48. Sign-off runs the
+bench at its seed 1 only; its twelve tests also pass at seeds 2 to 9 (r48, on 8e0b5f9, sign-off's
+build of the top's bench run by hand).
 
-The RTL is frozen at commit 66f8434, its last change. A later RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+The RTL is frozen at commit c8b59ff, its last change (the two repairs of
+r48). A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
 ### Known weaknesses
 
-- Two mutants of sign-off's draw survive (r47, as in r41), neither visible
+- Two mutants of sign-off's draw survive (r48, as in r41), neither visible
   in RTL simulation: `reg_xing` raised inverted (it only reorders two
   synchronisers that resolve together), and the `rx_idle` term of
   `reg_access` (the top toggles its request only after the acknowledge, so
@@ -126,8 +135,9 @@ commit.
   row 1's, and the sink takes the row 1 defects of levels 4 to 6 into row 2
   only from three words on, so the PM record and backward word carry the
   previous frame's defects there (r47). A legal stream puts the two words 239
-  words apart. `pm_second` uses short frames of two cells, which carry the
-  changes and are checked.
+  words apart. `pm_second` uses short frames of two cells, and the BDI test
+  in `port_zero` frames of thirteen words, which carry the changes and are
+  checked.
 - The bench leaves three places of the RTL unreached (r44, as in r41): the unused
   encodings of `eg_source`'s access state, and the saturation of the 16-bit
   lost-record count of `pm_queue` and of the 17-bit PM counts of
@@ -149,11 +159,24 @@ commit.
   the overhead words but not the frame's length.
 - The flat timing check counts 772 drivers without a load apart from its
   annotation figure: each is one output of a full adder whose other output
-  is used (96 in each partition, 4 at the top, r40). No cell of either level
+  is used (96 in each partition, 4 at the top, r48). No cell of either level
   is without a load.
-- At the top, hold in shift at FF is met by 2.0 ps at sign-off (r40 to r47, at
-  `u_pm_slice3` from a partition's PM record), where the router's own
-  extracted timing read 8 ps.
+- At the top, hold in shift at FF is met by 1.0 ps at sign-off (r48, from
+  `u_port4/rga_rx_rdata[56]` to `u_reg_xing4.rdata[24]`), where flat timing
+  reads 3 ps. The rx scan clock pins now stand 17 ps further ahead of the
+  top's flops than the tx pins, which keeps `scan_clk`'s skew in shift at
+  80.9 ps but gives the rx outputs less hold; before r48 the figure was
+  2.0 ps (r40 to r47).
+- The tests of the torn backward-table word after a short rx reset (in
+  `rx_reset` at 250 ps and `tx_reset` at 900 ps) time each reset from the
+  bench's own count of the RTL's cycles (the write on the ninth rx edge, the
+  reads on tx edges 2, 4 and 6). Should those cycles change, the tests could
+  stop meeting the write without failing; only their failure on the RTL
+  before the mend (r48) shows that they aim right now.
+- The bench's twelve runs took 41 s in all in the partition's sign-off run
+  of r48 and 34 s in the top's, so the partition's run noted that it was
+  over the 40 s above which gate-level and mutant checks slow down. The
+  machine was loaded by other runs then.
 - The top's repair on extracted wires asks outputs to hold longer in shift
   than the constraints do (80 ps for the top's flops, 30 ps for the
   partitions'), because flat the shift budgets count from the partitions'
@@ -203,7 +226,7 @@ hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
 session of its own), and `make redshank_ohp-route` the top to GDS on them.
 `make signoff` is the release run: both levels from the sources to GDS and
 views, the sign-off command on each, and the own checks. In a fresh clone it
-took 83 minutes on this machine (commit 257563b), and it fails for as long
+took 83 minutes on an earlier machine (commit 257563b), and it fails for as long
 as the top's sign-off is open. `make own-checks`
 runs the project's own checks on what the flow has built:
 scan shift through every chain, the four-state reset check, counter
