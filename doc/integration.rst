@@ -154,7 +154,8 @@ partitions. A timing run that reads the partitions' Liberty views sees no
 register of the top on the port clocks, and then counts these budgets from
 the clock pins, so the partition's insertion delay (about 200 ps at SS) lands
 inside them. Our flat timing check reads the partitions' netlists and SPEF
-instead and counts from the port registers, as the budgets intend; the
+instead, ahead of the constraints, so that each budget counts from the port
+register nearest the extracted mean clock arrival, as the budgets intend; the
 chip's own timing should do the same, or carry that insertion as the
 budgets' clock latency.
 
@@ -185,7 +186,8 @@ block's constraints, and any timing or power figure that rests on them is
 an estimate. The kit ships no usable simulation model for fakeram7_128x64 or
 fakeregfile_128x64, so the testbench uses behavioural models of our own. The
 backward-table model returns a torn word when a read edge falls within 250 ps
-of a write to the same word.
+of a write to the same word, or within the window that the plusarg
+``+bwt_window_ps`` sets (the ``tx_reset`` run uses 900 ps).
 
 The block contains no memory test. Memory chip enables are held low while
 ``test_mode`` is high, so scan neither tests nor writes the macros, and the
