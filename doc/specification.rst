@@ -288,11 +288,11 @@ A write disturbs a read whose clock edge falls within a short window of it (our
 macro model uses 250 ps on either side, and 900 ps in one run). The three reads
 are 2 ns apart and span 4 ns, so with any window under 1 ns a single write
 meets at most one read, and two writes, being at least 8 ns apart, can't meet
-two of the reads. The rule in `Backward-table reads <interface.rst#backward-
-table-reads>`_ then always accepts a whole word. When reads 1 and 2 agree, read
-1 is whole, because at most one of them was torn and a torn copy that agrees
-equals the whole one. When they differ, the write fell on or between them, so
-read 3 met no write.
+two of the reads. The rule in `Backward-table reads
+<interface.rst#backward-table-reads>`_ then always accepts a whole word. When
+reads 1 and 2 agree, read 1 is whole, because at most one of them was torn and
+a torn copy that agrees equals the whole one. When they differ, the write fell
+on or between them, so read 3 met no write.
 
 A read that meets a write can leave the macro's output changing close to the
 capture edge. Each read's capture flop must therefore feed only a flop, and
