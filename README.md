@@ -173,10 +173,6 @@ failing test, written in its commit.
   reads on tx edges 2, 4 and 6). Should those cycles change, the tests could
   stop meeting the write without failing; only their failure on the RTL
   before the mend (r48) shows that they aim right now.
-- The bench's twelve runs took 41 s in all in the partition's sign-off run
-  of r48 and 34 s in the top's, so the partition's run noted that it was
-  over the 40 s above which gate-level and mutant checks slow down. The
-  machine was loaded by other runs then.
 - The top's repair on extracted wires asks outputs to hold longer in shift
   than the constraints do (80 ps for the top's flops, 30 ps for the
   partitions'), because flat the shift budgets count from the partitions'
@@ -211,15 +207,15 @@ and the project's own short checks (scan shift, reset, counter saturation,
 backward-table capture), each beside a bad input that must fail. The two
 sign-off runs on the RTL, the partition's flow with its early run and the
 top's synthesis with its early run go side by side, and the rest one at a
-time. In a fresh clone with an empty HOME it passed 15 of 15 checks in 9.3
-minutes at commit d348d5f beside the top's sign-off run (r47), and in 14.75
-minutes alone at 9ce1720 on an earlier machine (r45), within the 20 we aim
-at; most of it is the top's mutant check. Each test of the bench runs in an
-initial block of its own, which cut the bench's compile from 12 minutes to
-one (r45). The bench's twelve runs took under 40 s in both levels' sign-off
-runs on d348d5f (r47), where sign-off notes nothing. In r45 and r46 they
-took 43 to 61 s, over the 40 s above which sign-off notes that its
-gate-level and mutant checks slow down, and passed with that note.
+time. In a fresh clone with an empty HOME it passed 15 of 15 checks in 7.0
+minutes at commit 98b0b10 (r48), and in 14.75 minutes at 9ce1720 on an
+earlier machine (r45), within the 20 we aim at; most of it is the top's
+mutant check. Each test of the bench runs in an initial block of its own,
+which cut the bench's compile from 12 minutes to one (r45). The bench's
+twelve runs took 41 s in the partition's sign-off run of r48 and 34 s in
+the top's, beside other runs on the machine. Above 40 s sign-off notes that
+its gate-level and mutant checks slow down, and the run passes with that
+note (as in r45 and r46, at 43 to 61 s).
 
 `make ohp_port-route ohp_port-views` builds the partition to GDS and its
 hand-off views (LEF, Liberty and SPEF at SS, TT and FF, each written in a
