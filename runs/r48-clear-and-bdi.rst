@@ -213,7 +213,12 @@ The survivors are the two of r41 to r47, argued equivalent there. Hold in
 shift at FF at the top is thinner than before, on a path from a partition's
 rx output, since the rx scan clock pins now stand 17 ps further ahead.
 
-Not run or not checked: the second and third mutant draws were not run on
-this RTL. Sign-off runs the bench at seed 1. Its build of the top's bench on 8e0b5f9
+The second draw of mutants (``--seed 2``) was run as a probe on commit
+8cb480f: 29 of 30 and 19 of 20 on the partition (survivors 4, a clock gate
+held open in front of the backward table's write registers, and 103, the
+channel of a cell taken from its last word), and 29 of 30 and 20 of 20 at
+the top (survivor 19, a PM slice's lane sending with ``~cmd_ready`` stuck
+at 1). These are the survivors of that draw on earlier RTL (r45, r47), and
+their reasons stand. The third draw was not run on this RTL. Sign-off runs the bench at seed 1. Its build of the top's bench on 8e0b5f9
 was run by hand at seeds 2 to 9, all twelve runs each (96 runs): every run
 ended with BENCH PASS.

@@ -124,3 +124,4 @@ r48,2026-12-23,redshank_ohp,route,0.147,0.000,0.008,0,0,4797.2,38865,12b84ea,top
 r48,2026-12-23,redshank_ohp,route,0.148,0.000,0.008,0,0,4763.7,38482,ace673b,top run 4: tx scan pins 90 ps and rx pins 107 ps ahead: flat scan_clk skew 80.9 ps; hold cells 4.34%
 r48,2026-12-23,both,flat timing,0.135,,0.003,,,,,8e0b5f9,parasitics read before the SDC: func hold +0.026/+0.006 ns SS/FF, shift +0.022/+0.003 ns; the old order failed func FF hold by 5 ps on the same layout
 r48,2026-12-23,both,ci,,,,,,,,98b0b10,make ci in a fresh clone with an empty HOME: 15 of 15 in 7.0 minutes
+r48,2026-12-23,both,mutant probe,,,,,,,,8cb480f,second draw (--seed 2): ohp_port 29/30 and 19/20 (survivors 4 and 103); redshank_ohp 29/30 and 20/20 (survivor 19)

@@ -29,8 +29,10 @@ ECO, and the flow holds no ECO or metal-change scripts that it leaves
 behind. Both levels are routed to GDS with no router violation, and hold is
 met in both modes at both corners within the hold-cell budgets. The port
 partition `ohp_port` is signed off (SIGNOFF PASS in r48 on commit 8e0b5f9).
-The top is **not signed off**: its sign-off run ends OPEN (r48 on commit 8e0b5f9: 28 checks pass and only the four `tool:` slack rows are open), and every
-open item stands, with its figure, in [signoff/pending](signoff/pending).
+The top is **not signed off**: its sign-off run ends OPEN (r48 on commit
+8e0b5f9, where 28 checks pass and only the four `tool:` slack rows are
+open), and every open item stands, with its figure, in
+[signoff/pending](signoff/pending).
 The main ones:
 
 - At the top, sign-off counts the framer and fabric budgets from the clock
@@ -83,11 +85,12 @@ The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
 the partition (99.5% and 99.4% at the top), and catches 30 of 30 and 19 of
 20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
 (r48 on commit 8e0b5f9, both levels' sign-off runs). Coverage is part of
-CI. Two more draws of mutants, run as probes of the bench on earlier RTL,
-caught 29 of 30 and 19 of 20 (second draw, r47 on 4883120) and 29 of 30
-and 19 of 20 (third, r44 on cf59336) on the partition, and 29 of 30 and 20
-of 20 (second) and 30 of 30 and 20 of 20 (third) at the top (r45, on
-9ce1720); they were not drawn again on the RTL of r48. Sign-off runs the
+CI. The second draw of mutants (`--seed 2`), run as a probe of the bench
+on commit 8cb480f, catches 29 of 30 and 19 of 20 on the partition and 29 of
+30 and 20 of 20 at the top (r48), with the same survivors as on earlier
+RTL. The third draw was last run on earlier RTL: 29 of 30 and 19 of 20 on
+the partition (r44, on cf59336) and 30 of 30 and 20 of 20 at the top (r45,
+on 9ce1720). Sign-off runs the
 bench at its seed 1 only; its twelve tests also pass at seeds 2 to 9 (r48, on 8e0b5f9, sign-off's
 build of the top's bench run by hand).
 
@@ -103,7 +106,8 @@ failing test, written in its commit.
   `reg_access` (the top toggles its request only after the acknowledge, so
   the decode cycle never sees it change).
 - Other draws (`--seed 2` and `--seed 3`) leave one survivor at the top in
-  the second (r45), and two and two on the partition (r47 and r44). At the top: a
+  the second (r45 and r48), and two and two on the partition (r47 and r48,
+  and r44). At the top: a
   PM slice's lane sending with `~cmd_ready` stuck at 1, equivalent by
   reasoning (a command never waits while lanes are sent). A PM slice's
   backlog synchroniser stuck at 1 (third draw), which puts records before a
@@ -124,6 +128,7 @@ failing test, written in its commit.
   cuts off, is caught since commit cf59336 by a lower bound on the cut
   count. None of the equivalences was proved formally. The survivors and
   the reasons are in
+  [runs/r48-clear-and-bdi.rst](runs/r48-clear-and-bdi.rst),
   [runs/r47-short-frame-stat.rst](runs/r47-short-frame-stat.rst),
   [runs/r46-backward-second-read.rst](runs/r46-backward-second-read.rst),
   [runs/r45-bench-compile.rst](runs/r45-bench-compile.rst),
