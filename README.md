@@ -84,15 +84,15 @@ that rests on their timing is an estimate.
 The testbench reaches 99.4% of the RTL's lines and 99.3% of its branches on
 the partition (99.5% and 99.4% at the top), and catches 30 of 30 and 19 of
 20 of sign-off's drawn mutants there and 29 of 30 and 20 of 20 at the top
-(r48 on commit 8e0b5f9, both levels' sign-off runs). Coverage is part of
-CI. The second draw of mutants (`--seed 2`), run as a probe of the bench
-on commit 8cb480f, catches 29 of 30 and 19 of 20 on the partition and 29 of
-30 and 20 of 20 at the top (r48), with the same survivors as on earlier
-RTL. The third draw was last run on earlier RTL: 29 of 30 and 19 of 20 on
-the partition (r44, on cf59336) and 30 of 30 and 20 of 20 at the top (r45,
-on 9ce1720). Sign-off runs the
-bench at its seed 1 only; its twelve tests also pass at seeds 2 to 9 (r48, on 8e0b5f9, sign-off's
-build of the top's bench run by hand).
+(r48 on commit 8e0b5f9, both levels' sign-off runs). Coverage is part of CI.
+The second draw of mutants (`--seed 2`), run as a probe of the bench on
+commit 8cb480f, catches 29 of 30 and 19 of 20 on the partition and 29 of 30
+and 20 of 20 at the top (r48), with the same survivors as on earlier RTL.
+The third draw was last run on earlier RTL: 29 of 30 and 19 of 20 on the
+partition (r44, on cf59336) and 30 of 30 and 20 of 20 at the top (r45, on
+9ce1720). Sign-off runs the bench at its seed 1 only; its twelve tests also
+pass at seeds 2 to 9 (r48, on 8e0b5f9, sign-off's build of the top's bench
+run by hand).
 
 The RTL is frozen at commit c8b59ff, its last change (the two repairs of
 r48). A later RTL change needs a reason from a report, a review or a
